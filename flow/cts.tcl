@@ -125,22 +125,74 @@ foreach domain {cclk pclk} {
   puts "$domain: root at $root_location($domain) um, [expr {$repeaters + 1}] trunk repeaters"
 }
 
+# nets to build
+# With its own trunk in place the builder must be given the nets to build, or it buffers the
+# trunk again. Each net behind a storage clock gate is listed, since an unlisted one gets no tree.
+# The port nets are left out, so the controller flops get no delay chain from the builder.
+set tree_nets {}
+foreach domain {cclk pclk} {
+  lappend tree_nets [$mux_net($domain) getName]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $controller_cells} continue
+  lappend tree_nets [[[$inst findITerm CLK] getNet] getName] [[[$inst findITerm GCLK] getNet] getName]
+}
+set tree_nets [lsort -unique $tree_nets]
+puts "tree nets: [llength $tree_nets]"
+
 # tree
 # Leaf clusters of at most 24 sinks within 30 um, and repeaters every 25 um on the upper levels,
 # hold the clock slew under 60 ps at the slow corner. Clusters of 24 take one level off the cclk
 # tree against 16, and a BUFx12f leaf is about 10 ps faster than the BUFx8 that the builder
-# picks itself.
+# picks itself. The builder treats clock gates like macros and by default groups them four at
+# a time over up to 67 um, which left 66 um wires at the gate leaves. Groups of eight within
+# 20 um keep those wires short.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 30 \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 20 \
   -distance_between_buffers 25 \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none
+
+# root stages merged
+# The builder starts each tree with buffers of its own, which land beside the root buffer that
+# already drives the net. Their loads are moved to the root and they are removed, until the
+# root drives the first buffers that cover distance.
+foreach domain {cclk pclk} {
+  set driver_net $mux_net($domain)
+  set driver [[$driver_net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set merged 1
+  while {$merged} {
+    set merged 0
+    foreach iterm [$driver_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 5 * $dbu} continue
+      set name [$inst getName]
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $driver_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      puts "$domain: tree root $name merged into [$driver getName]"
+      set merged 1
+      break
+    }
+  }
+}
 
 foreach inst $clock_gates {
   if {$inst ni $controller_cells} {
@@ -235,62 +287,119 @@ read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# controller flops
-# The tree builder delays the controller's own flops, which clock the gate's enable, with a
-# chain of delay buffers to the latency of the whole tree, and the chain's last step can land
-# them beyond every register. They are moved to the last link of the chain that arrives before
-# the mean register arrival at SS, which keeps them within the skew limit, and the rest of the
-# chain is removed. The arrivals are read with scan_en low, so that only the PLL clock reaches
-# the tree.
+# arrivals by branch
+# The arrivals are read with scan_en low, so that only the PLL clocks reach the trees.
 set_case_analysis 0 [get_ports scan_en]
-foreach domain {cclk pclk} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $domain -clock_pins] {
-    if {[string match u_${domain}_occ.* [get_full_name $pin]]} continue
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
+set gated_nets {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $controller_cells} {
+    lappend pending [[$inst findITerm GCLK] getNet]
   }
-  set target [expr {$sum / $count}]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set gated_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
 
-  set flops {}
+proc branch_arrivals {domain} {
+  global block gated_nets
+  set plain {}
+  set gated {}
+  foreach pin [all_registers -clock $domain -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_${domain}_occ.* $name]} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [dict exists $gated_nets [$iterm getNet]]} {
+      lappend gated $arrival
+    } else {
+      lappend plain $arrival
+    }
+  }
+  return [list $plain $gated]
+}
+
+proc reaches_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match BUF* $master] && [reaches_gate [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# register branch delayed
+# With the trunk's nets named to it, the builder does not balance the register tree against
+# the trees behind the storage clock gates. Where the gated registers arrive so much later
+# that the domain's skew passes 60 ps, a buffer stage is put between the root and the register
+# tree, one at a time, which leaves 20 ps of the skew limit to routing.
+foreach domain {cclk pclk} {
+  set root [[$mux_net($domain) getFirstOutput] getInst]
+  lassign [$root getLocation] root_x root_y
+  for {set stage 0} {$stage < 4} {incr stage} {
+    lassign [branch_arrivals $domain] plain gated
+    set plain [lsort -real $plain]
+    set gated [lsort -real $gated]
+    if {![llength $plain] || ![llength $gated]} break
+    set skew [expr {max([lindex $plain end], [lindex $gated end]) - min([lindex $plain 0], [lindex $gated 0])}]
+    puts [format "%s: plain %.1f to %.1f ps, gated %.1f to %.1f ps, skew %.1f ps" $domain \
+      [lindex $plain 0] [lindex $plain end] [lindex $gated 0] [lindex $gated end] $skew]
+    if {$skew <= 60 || [lindex $plain 0] >= [lindex $gated 0]} break
+    set register_pins {}
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![reaches_gate [[$inst findITerm Y] getNet]]} {
+        lappend register_pins [$inst getName]/A
+      }
+    }
+    insert_buffer -load_pins [get_pins $register_pins] -buffer_cell BUFx16f_ASAP7_75t_SL \
+      -location [list [expr {double($root_x) / $dbu + 2.0}] [expr {double($root_y) / $dbu}]] \
+      -buffer_name ${domain}_register_delay -net_name ${domain}_register_delay
+    estimate_parasitics -placement
+  }
+}
+
+# controller flops
+# The controller's own flops run on the ungated PLL clock and launch the gate's enable. A chain
+# of buffers beside the controller brings them to the mean register arrival at SS, so that
+# their paths to and from the tree stay within the skew limit.
+foreach domain {cclk pclk} {
+  lassign [branch_arrivals $domain] plain gated
+  set arrivals [concat $plain $gated]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set flop_pins {}
   foreach inst [$block getInsts] {
     if {[string match u_${domain}_occ.* [$inst getName]] && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend flops [$inst findITerm CLK]
+      lappend flop_pins [$inst getName]/CLK
     }
   }
-  set chain {}
-  set net [[lindex $flops 0] getNet]
-  while {[$net getFirstOutput] ne "NULL" && [string match delaybuf* [[[$net getFirstOutput] getInst] getName]]} {
-    set buffer [[$net getFirstOutput] getInst]
-    set chain [linsert $chain 0 $buffer]
-    set net [[$buffer findITerm A] getNet]
+  lassign [$mux($domain) getLocation] x y
+  set links 0
+  while {$links < 40} {
+    set arrival [get_property [lindex [get_pins $flop_pins] 0] arrival_max_rise]
+    if {$arrival + 10 >= $target} break
+    insert_buffer -load_pins [get_pins $flop_pins] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${domain}_controller_delay -net_name ${domain}_controller_delay
+    estimate_parasitics -placement
+    incr links
   }
-  set best ""
-  foreach buffer $chain {
-    if {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] <= $target} {
-      set best $buffer
-    }
-  }
-  if {$best eq ""} {
-    puts "$domain: controller flops have no delay chain"
-    continue
-  }
-  set tap [[$best findITerm Y] getNet]
-  foreach iterm $flops {
-    $iterm disconnect
-    $iterm connect $tap
-  }
-  set removed 0
-  foreach buffer [lrange $chain [expr {[lsearch $chain $best] + 1}] end] {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr removed
-  }
-  puts [format "%s: controller flops at %.1f ps of a %.1f ps mean, %d of %d delay buffers removed" \
-    $domain [get_property [get_pins [$best getName]/Y] arrival_max_rise] $target $removed [llength $chain]]
+  puts [format "%s: controller flops at %.1f ps of a %.1f ps mean, %d buffers" $domain $arrival $target $links]
 }
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -39,6 +39,16 @@ load_design $out/$routed.odb constraints/flow.sdc
 set_propagated_clock [all_clocks]
 file mkdir $out/reports
 
+# net names
+# insert_buffer can give a buffer and its output net the same name, which a Verilog netlist
+# can't hold, so such a net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # fill
 # Plain fillers only, because decap cells placed after routing can break spacing to wires. Each
 # threshold voltage has its own implant, so every gap takes a filler of its neighbours' flavor.

@@ -35,7 +35,7 @@ grep -q 'u_bank1.u_arm_ram.u_macro is R0, not MY' $(FLOW_OUT)/logs/floorplan_fau
 grep -q 'pin p2_rx_valid .* outside quarter 2' $(FLOW_OUT)/logs/floorplan_fault.log
 endef
 
-.PHONY: synth floorplan place cts grt drt final model test ci-flow ci-early ci-floorplan signoff check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts grt drt final model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL),$(FLOW_OUT)/1_synth.v,yosys -c flow/synth.tcl)
@@ -86,5 +86,30 @@ check-floorplan: place
 check-floorplan-fault: place
 	$(call floorplan_fault,$(FLOW_OUT)/3_place.odb)
 
+# The project's own checks on the final layout. Each runs even when one before it fails, and
+# the target fails at the end if any did.
+own-checks: final
+	@status=0; \
+	CLOCK_STAGE=7_final $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 || status=1; \
+	grep -E '^(CLOCK REPORT|FAIL|cclk|pclk|scan_clk) ' $(FLOW_OUT)/logs/clock_report.log; \
+	VT_STAGE=7_final $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep -E '^(VT SHARE|L |R |SL )' || status=1; \
+	for stage in 2_floorplan 7_final; do \
+	  UTILIZATION_STAGE=$$stage $(OPENROAD) scripts/utilization.tcl 2>&1 | grep -E '^(UTILIZATION|utilization|die|core)' || status=1; \
+	done; \
+	scripts/occ_sim || status=1; \
+	scripts/four_state || status=1; \
+	scripts/scan_flush || status=1; \
+	FLOORPLAN=$(FLOW_OUT)/2_floorplan.odb PLACED=$(FLOW_OUT)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_OUT)/logs/check_floorplan.log 2>&1 || status=1; \
+	tail -1 $(FLOW_OUT)/logs/check_floorplan.log; \
+	exit $$status
+
+# each own check on a bad input, which it must reject
+check-faults: final
+	FAULT_STAGE=7_final scripts/check_faults
+
 signoff: final
-	signoff run signoff/niwot_toc.toml
+	@status=0; \
+	signoff run signoff/niwot_toc.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
+	exit $$status

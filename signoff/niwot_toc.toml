@@ -30,6 +30,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 mode = "func"
 workload = "test=workload"
 
+# feed points, one for each bump of the parent
+# The bumps stand on a 25 um checkerboard that alternates VDD and VSS, so each rail has a bump
+# every 50 um along a row. Each point is on the M9 strap of its rail nearest to the bump.
+sources.VDD = [["M9", 7.36, 12.5], ["M9", 7.36, 62.5], ["M9", 7.36, 112.5], ["M9", 39.76, 37.5], ["M9", 39.76, 87.5], ["M9", 39.76, 137.5], ["M9", 61.36, 12.5], ["M9", 61.36, 62.5], ["M9", 61.36, 112.5], ["M9", 82.96, 37.5], ["M9", 82.96, 87.5], ["M9", 82.96, 137.5], ["M9", 115.36, 12.5], ["M9", 115.36, 62.5], ["M9", 115.36, 112.5], ["M9", 136.96, 37.5], ["M9", 136.96, 87.5], ["M9", 136.96, 137.5]]
+sources.VSS = [["M9", 14.96, 37.5], ["M9", 14.96, 87.5], ["M9", 14.96, 137.5], ["M9", 36.56, 12.5], ["M9", 36.56, 62.5], ["M9", 36.56, 112.5], ["M9", 58.16, 37.5], ["M9", 58.16, 87.5], ["M9", 58.16, 137.5], ["M9", 90.56, 12.5], ["M9", 90.56, 62.5], ["M9", 90.56, 112.5], ["M9", 112.16, 37.5], ["M9", 112.16, 87.5], ["M9", 112.16, 137.5], ["M9", 133.76, 12.5], ["M9", 133.76, 62.5], ["M9", 133.76, 112.5]]
+
 # port drive and load, every mode
 [[timing.port]]
 name = "*"

@@ -107,7 +107,9 @@ the whole block. Signals route up to M7, and the parent must not route across
 the block on any layer except its power connection on M9. Static IR drop is
 signed off at 3% per rail (18.9 mV at 0.63 V) from feed points on the M9
 mesh at the bump pitch of the parent, assuming 2 mW for each of the eight
-RAMs. The drops of the parent grid and of the block add. The top-level owner
+RAMs. The feed points assume a bump of each rail every 50 um along a row, on
+a 25 um checkerboard of VDD and VSS. A parent with a coarser bump field must
+measure the block's drop again with its own feed points. The drops of the parent grid and of the block add. The top-level owner
 must therefore count the drop of the block, at most 3% and as measured at
 sign-off, as part of the drop budget of the chip.
 

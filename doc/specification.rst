@@ -760,12 +760,19 @@ Trees
 -----
 
 The cclk tree is rooted at the core center, near the crossbar and the
-sequencer. The pclk tree is rooted at the middle of the north band, where the
-pclk logic lies. All clock cells are SLVT. Clock nets use double width and
-spacing on M5 to M7. Skew must be at most 80 ps per domain. The RAM clock
-pins hang on the same tree as the bank registers and may arrive early, to
-ease the 50 ps hold of the RAM inputs. A tree trial on the first placement
-measures the insertion delay.
+sequencer. The pclk tree is rooted on the vertical center line, between the
+core center and the north band, where the pclk logic lies. All clock cells
+are SLVT. Clock nets use double width and spacing on M5 to M7. Skew must be
+at most 80 ps per domain. The RAM clock pins hang on the same tree as the
+bank registers and may arrive early, to ease the 50 ps hold of the RAM
+inputs. A tree trial on the first placement measures the insertion delay.
+
+Each tree is built in three parts below its root: the register tree, the
+tree of the storage clock gates, and one small tree behind each gate. The
+register tree is delayed by whole buffer stages at the root until the
+domain's skew is under 60 ps, which leaves 20 ps of the limit to routing.
+The controller's own flops run on the ungated PLL clock and reach the mean
+register arrival through a chain of buffers beside the controller.
 
 Modes
 =====
@@ -954,8 +961,10 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and a mesh on M8
 and M9. The block supply pins are on M9. Signals route up to M7. The RAMs
 have their supply on M4 and connect to the M5 straps over them. The static
 IR drop is judged with feed points on the M9 mesh at the bump pitch of the
-parent, set in the sign-off configuration, with 2 mW per RAM (16 mW for the
-eight). The limit is 3% per rail (18.9 mV at 0.63 V). It is the part of the
+parent, with 2 mW per RAM (16 mW for the eight). The sign-off configuration
+assumes bumps on a 25 um checkerboard that alternates VDD and VSS, so each
+rail has a bump every 50 um along a row, and puts one feed point for each
+bump on the nearest M9 strap of its rail. The limit is 3% per rail (18.9 mV at 0.63 V). It is the part of the
 drop allotted to this level, because the drop of the parent grid adds to it.
 
 Port timing

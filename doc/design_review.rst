@@ -100,7 +100,10 @@ are the Murphi models.
      - serious
      - 333 ps before derate, two cells in the controller, SLVT clock cells,
        the pclk tree rooted in the north band, a pin flop on each port.
-     - Tree trial at the first placement, insertion measured at SS
+     - Tree trial at the first placement, insertion measured at SS by
+       scripts/clock_report.tcl: 385.1 and 382.8 ps on the trial tree,
+       338.5 and 334.3 ps on the third (runs/03, runs/07), and on the
+       routed layout in runs/08
    * - 10
      - At 53% utilization the core is about 130 to 140 um wide, and four
        slots of 35 um need 140 um plus halos. A 150 um die starts near 40%.

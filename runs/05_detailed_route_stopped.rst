@@ -16,8 +16,6 @@ database, GDS, extracted parasitics or sign-off figure exists yet, so the
 routing, DRC, LVS, IR-drop and timing checks of sign-off have not run. The
 next run starts from 5_grt.odb, which is unchanged.
 
-A detailed route of the smaller stand-in used to develop the stage stopped
-improving at 84 violations on M5 (all of the kind the router reports as
-"Rect Only") over several iterations. Whether the full design meets the same
-fault is not known; the M5 straps of the power grid and the M5 pins on the
-north edge are the first places to look.
+A second detailed route, on the second tree (runs/06_tree_second.rst), was
+stopped at 80% of its first iteration (12,528 violations after 35 minutes)
+to give its cores to the route of the third tree (runs/08_route_third.rst).

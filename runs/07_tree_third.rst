@@ -3,7 +3,7 @@ Third clock tree: trees built below the own trunk
 
 flow/cts.tcl of commit 2a2b8ce, run on the placement of runs/02 (the
 3_place.odb of commit 90cf7c3) at 4 threads. Its database is the 4_cts.odb
-from which the routed layout of runs/09 starts.
+from which the routed layout of runs/08 starts.
 
 The second tree (runs/06_tree_second.rst) lost about 40 ps at each root.
 The builder treats clock gates like macros, so on a net that holds both it
@@ -97,4 +97,4 @@ last link of their chain overshoots the mean by 8 ps. The gated branches
 still carry two BUFx16f levels below each gate and, in cclk, one gate leaf
 with a 53 um wire. These are the next places to gain if routing costs the
 margin of 11.5 ps (cclk) and 15.7 ps (pclk). Insertion on the routed
-layout, with extracted wires, is in runs/09.
+layout, with extracted wires, is in runs/08.

@@ -78,3 +78,23 @@ the standard-cell area without macros.
      - n/a
      - not reported
      - 06_tree_second.rst
+   * - third tree
+     - 2a2b8ce
+     - cts
+     - +0.07 (worst of both)
+     - 0
+     - +2.18
+     - n/a
+     - n/a
+     - not reported
+     - 07_tree_third.rst
+   * - route of the third tree
+     - 2a2b8ce
+     - grt; drt in progress
+     - +0.06 (worst of both, flow estimate)
+     - 0
+     - +4.29
+     - 0
+     - 103 after iteration 5
+     - 9,737 (55,198 cells)
+     - 08_route_third.rst

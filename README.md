@@ -23,45 +23,48 @@ not yet run on a routed layout, so nothing below is signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| cclk setup at SS, 1.0625 GHz | slack >= 0 | +3.0 ps placed, ideal clocks; -1.4 ps after the trial tree | runs/02, runs/03 (7e0d97f, d68140a) |
+| cclk setup at SS, 1.0625 GHz | slack >= 0 | +3.0 ps placed, ideal clocks; +0.06 ps (worst of both clocks) after global route on the third tree, flow estimate | runs/02 (7e0d97f), runs/08 (2a2b8ce) |
 | pclk setup at SS, 781.25 MHz | slack >= 0 | +256.5 ps placed, ideal clocks | runs/02 (7e0d97f) |
-| Hold at FF | slack >= 0 | +1.7 ps after the trial tree, +4.58 ps after global route (flow estimate) | runs/03, runs/04 (d68140a, 90cf7c3) |
-| Clock insertion at SS, late derate | <= 350 ps | 366.0 ps cclk, 353.9 ps pclk (open) | runs/06 (ec6cbb1) |
-| Clock skew per domain | <= 80 ps | 47.9 ps cclk, 30.7 ps pclk at SS | runs/06 (ec6cbb1) |
-| SLVT share of cells | <= 28% | 12.7% | runs/03 (d68140a) |
-| Starting utilization | 53% | 53.0% at floorplan, 63.8% after the tree | runs/02, runs/03 |
-| Outline | aspect <= 1.2 | die 141.912 x 142.020 um, core 137.592 x 137.700 um | runs/02 (7e0d97f) |
-| Size | about 50,000 placed cells | 50,160 placed, 55,404 after the tree and hold buffers | runs/02, runs/03 |
+| Hold at FF | slack >= 0 | +4.29 ps after global route on the third tree, flow estimate | runs/08 (2a2b8ce) |
+| Clock insertion at SS, late derate | <= 350 ps | 338.5 ps cclk, 334.3 ps pclk on the third tree with estimated wires; not yet measured on a routed layout | runs/07 (2a2b8ce) |
+| Clock skew per domain | <= 80 ps | 48.3 ps cclk, 59.8 ps pclk at SS on the third tree | runs/07 (2a2b8ce) |
+| SLVT share of cells | <= 28% | 12.28% after global route | runs/08 (2a2b8ce) |
+| Starting utilization | 53% | 53.0% at floorplan, 63.7% after global route | runs/02, runs/08 |
+| Outline | aspect <= 1.2 | die 141.912 x 142.020 um (20,154 um2), core 137.592 x 137.700 um | runs/02 (7e0d97f) |
+| Size | about 50,000 placed cells | 50,160 placed, 55,198 after the tree, hold buffers and global route | runs/02, runs/08 |
 | Update rate, spread traffic | >= 4.0 per cclk cycle | 4.00 | bench `+test=capacity` (1678b1b) |
 | Firing rate, four-port masks | >= 1.0 per pclk cycle | 1.00 | bench `+test=fire_rate` (1678b1b) |
 | Completion to firing, no contention | <= 11 cclk cycles | 11 | bench `+test=latency` (1678b1b) |
 | Coverage, lines and branches | >= 90% | 100% and 100% | `make test` (1678b1b) |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make test` (1678b1b) |
+| Global route overflow | 0 | 0 | runs/08 (2a2b8ce) |
 | Static IR drop per rail | <= 3% | not yet run | |
-| Global route overflow | 0 | 0 | runs/04 (90cf7c3) |
-| Capture and shift timing at SS and FF | slack >= 0 | not yet run on a routed layout | |
+| Timing in func, shift and capture at SS and FF, extracted | slack >= 0 | not yet run on a routed layout | |
 | Controller simulations | exact pulse pairs, no pulse under 45% | pass on the RTL | scripts/occ_sim (d68140a) |
-
 
 ## Status
 
 The RTL, the testbench, the reference model and the Murphi models are
 complete at full size, with `FIRE_QUEUE_DEPTH` 16. The flow runs from
-synthesis through the clock tree and global route on the full design
-(overflow 0, flow estimate setup +0.22 ps and hold +4.58 ps); detailed
-routing has started but not finished (runs/05_detailed_route_stopped.rst).
-The open items are:
+synthesis through the third clock tree and global route on the full design
+(runs/07, runs/08). Sign-off groups run on the netlist of the third tree
+(commit 2a2b8ce, with its nets renamed as flow/final.tcl now does) passed
+gatesim, size, equiv, rtl, structure, crossings, placement, macros and
+grid; they are checks of that netlist, not of a routed layout. The open
+items are:
 
-- clock insertion, 366.0 and 353.9 ps against 350 ps on the second tree
-  (signoff/pending, runs/06_tree_second.rst), which the global route of
-  runs/04 does not yet use;
-- detailed route, GDS, extracted timing in every mode and corner, IR drop,
-  DRC and LVS: not yet run, so the full sign-off run has not been made and
-  the design is not signed off;
-- the scan shift simulation of the final netlist (scripts/scan_flush) has
-  run only on a netlist written from the placed database.
+- detailed route: the route of the third tree had not finished when these
+  figures were written (runs/08_route_third.rst), so there is no GDS, no
+  extracted timing in any mode or corner, no IR-drop, DRC or LVS figure and
+  no full sign-off run, and the design is not signed off;
+- `make signoff` now runs the full sign-off, the project's own checks
+  (`make own-checks`) and their fault cases (`make check-faults`), but has
+  not yet run end to end; the fault cases were run on the tree-stage
+  database (`FAULT_STAGE=4_cts`), where each check rejected its bad input.
 
-RTL freeze has not been declared, so the outline given above can still move.
+RTL freeze is declared at commit b534cb3, the last change to `rtl/`. From
+here an RTL change needs a reason from a report, a review or a failing
+test. The outline above is the one that the freeze fixes.
 
 ## Layout of the repository
 
@@ -92,7 +95,8 @@ make, and the ASAP7 kit and platform under `$FLOW_HOME/platforms/asap7`.
 | `make test` | the test command: `signoff run signoff/niwot_toc.toml --only lock,design,bench,coverage,mutants` |
 | `make ci-flow` | synthesis, floorplan and global placement, with every mode's constraints checked |
 | `make place`, `make cts`, `make grt`, `make drt`, `make final` | the flow stage by stage, each from the checkpoint of the one before |
-| `make signoff` | every stage to GDS, then the full sign-off run and the project's own checks |
+| `make signoff` | every stage to GDS, then the full sign-off run, the project's own checks and their fault cases |
+| `make own-checks`, `make check-faults` | the project's own checks on the final layout, and each of them on a bad input |
 | `make model` | the Murphi models |
 
 CI runs `.ci/run` on every landing: `make test`, the flow through global

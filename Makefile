@@ -35,7 +35,7 @@ grep -q 'u_bank1.u_arm_ram.u_macro is R0, not MY' $(FLOW_OUT)/logs/floorplan_fau
 grep -q 'pin p2_rx_valid .* outside quarter 2' $(FLOW_OUT)/logs/floorplan_fault.log
 endef
 
-.PHONY: synth floorplan place cts grt drt final model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts grt drt eco final model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL),$(FLOW_OUT)/1_synth.v,yosys -c flow/synth.tcl)
@@ -55,8 +55,12 @@ grt: cts
 drt: grt
 	$(call stage,drt,flow/common.tcl flow/drt.tcl $(SDC) $(FLOW_OUT)/5_grt.odb,$(FLOW_OUT)/6_drt.odb,$(OPENROAD) flow/drt.tcl)
 
-final: drt
-	$(call stage,final,flow/common.tcl flow/final.tcl $(SDC) $(FLOW_OUT)/6_drt.odb,$(FLOW_OUT)/7_final.odb,$(OPENROAD) flow/final.tcl)
+# timing repair and the router's last violations, on the routed database
+eco: drt
+	$(call stage,eco,flow/common.tcl flow/eco.tcl $(SDC) $(FLOW_OUT)/6_drt.odb,$(FLOW_OUT)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,flow/common.tcl flow/final.tcl $(SDC) $(FLOW_OUT)/6_eco.odb,$(FLOW_OUT)/7_final.odb,FINAL_INPUT=6_eco $(OPENROAD) flow/final.tcl)
 
 model:
 	models/run.sh

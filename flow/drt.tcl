@@ -12,7 +12,10 @@ if {![grt::have_routes]} {
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7
 utl::teeStringBegin
+# The router stops after 20 passes and writes its database even with violations left, which
+# the ECO stage then routes again. The route of the third tree stalled at 78 from its ninth pass.
 detailed_route \
+  -droute_end_iter 20 \
   -output_drc $out/reports/6_drt_drc.rpt \
   -output_maze $out/reports/6_drt_maze.log \
   -verbose 1

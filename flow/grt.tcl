@@ -8,7 +8,12 @@ file mkdir $out/reports
 # layers
 # Signals stay on M2 to M7 and the clock nets on M4 to M7, since M8 and M9 carry the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Less room on M2 and M3 moves wires up to M4 and M5, away from the crowded cell pins. With a
+# flat 0.25 the detailed router took over two hours for its first three passes.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # route
 pin_access

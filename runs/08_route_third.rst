@@ -2,7 +2,8 @@ Route of the third tree
 =======================
 
 flow/grt.tcl and flow/drt.tcl of commit 2a2b8ce, run by make at 8 threads
-on the 4_cts.odb of runs/07_tree_third.rst.
+on the 4_cts.odb of runs/07_tree_third.rst. The detailed route was
+stopped before it ended.
 
 Global route
 ------------
@@ -51,14 +52,58 @@ Detailed route
    * - 5
      - 103
      - 5
+   * - 6 to 8
+     - 103, 87, 81
+     - 5, 6, 12
+   * - 9, 10
+     - 78, 78
+     - 15, 11
 
-The route had not finished when this record was written. The first three
-iterations took over two hours because the global route leaves almost all
-wiring on M2 to M5, where the cells' pins crowd the tracks, and almost none
-on M6 and M7. A global route with less room on M2 and M3 (adjustments 0.55
-and 0.45, 0.2 above) moved about 44,000 track units off M2 in a trial that
-was stopped during its repair, before any detailed route. That change, made
-at global route, is the next step to shorten the detailed route.
+The route was stopped by hand during its twelfth pass, after 4 hours
+30 minutes, because it had stalled at 78 violations and the router's
+remaining passes (it runs 64 unless told otherwise) could not end within
+the session. The router writes no database until it ends, so this run left
+no detailed route. The kinds and places of the 78 were therefore not read.
+A check of the fixed shapes on the globally routed database
+(drt::check_drc over the whole die, before any detailed wire) found no
+violation, so the 78 lie in the router's own wires and not between pins
+and the power grid.
 
-Not yet run on this layout: fill, GDS, extraction, the views, the full
+The first three iterations took over two hours. The global route leaves
+almost all wiring on M2 to M5, where the cells' pins crowd the tracks, and
+almost none on M6 and M7. A trial global route on the same tree with less
+room on M2 and M3 (adjustments 0.55 and 0.45, 0.2 above, in a copy of
+flow/grt.tcl) kept overflow at 0 and gave +0.23 ps of setup and +4.71 ps of
+hold after repair (flow estimate). It moved demand off the lower layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Demand, flat 0.25
+     - Demand, trial
+   * - M2
+     - 154,810
+     - 110,700
+   * - M3
+     - 288,047
+     - 230,378
+   * - M4
+     - 88,874
+     - 130,146
+   * - M5
+     - 68,617
+     - 122,197
+   * - M6 and M7
+     - 3,739
+     - 11,269
+
+Those adjustments are now in flow/grt.tcl, and flow/drt.tcl stops the
+router after 20 passes so that it always writes its database. The
+violations left then go to the ECO stage (flow/eco.tcl, now `make eco`
+between drt and final), which has not yet run on this design. Whether the
+trial's global route shortens the detailed route is not known until it
+runs.
+
+Not run on this layout: fill, GDS, extraction, the views, the full
 sign-off run and the project's own checks on the final database.

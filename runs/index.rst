@@ -90,11 +90,11 @@ the standard-cell area without macros.
      - 07_tree_third.rst
    * - route of the third tree
      - 2a2b8ce
-     - grt; drt in progress
+     - grt; drt stopped in iteration 11
      - +0.06 (worst of both, flow estimate)
      - 0
      - +4.29
      - 0
-     - 103 after iteration 5
+     - 78 after iteration 10
      - 9,737 (55,198 cells)
      - 08_route_third.rst

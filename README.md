@@ -53,10 +53,13 @@ gatesim, size, equiv, rtl, structure, crossings, placement, macros and
 grid; they are checks of that netlist, not of a routed layout. The open
 items are:
 
-- detailed route: the route of the third tree had not finished when these
-  figures were written (runs/08_route_third.rst), so there is no GDS, no
-  extracted timing in any mode or corner, no IR-drop, DRC or LVS figure and
-  no full sign-off run, and the design is not signed off;
+- detailed route: the route of the third tree stalled at 78 violations
+  and was stopped after 4.5 hours, before it wrote a database
+  (runs/08_route_third.rst), so there is no GDS, no extracted timing in any
+  mode or corner, no IR-drop, DRC or LVS figure and no full sign-off run,
+  and the design is not signed off. The global route now leaves less room
+  on M2 and M3, the router stops after 20 passes, and the ECO stage routes
+  what is left; that flow has not yet run;
 - `make signoff` now runs the full sign-off, the project's own checks
   (`make own-checks`) and their fault cases (`make check-faults`), but has
   not yet run end to end; the fault cases were run on the tree-stage
@@ -94,7 +97,7 @@ make, and the ASAP7 kit and platform under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the test command: `signoff run signoff/niwot_toc.toml --only lock,design,bench,coverage,mutants` |
 | `make ci-flow` | synthesis, floorplan and global placement, with every mode's constraints checked |
-| `make place`, `make cts`, `make grt`, `make drt`, `make final` | the flow stage by stage, each from the checkpoint of the one before |
+| `make place`, `make cts`, `make grt`, `make drt`, `make eco`, `make final` | the flow stage by stage, each from the checkpoint of the one before |
 | `make signoff` | every stage to GDS, then the full sign-off run, the project's own checks and their fault cases |
 | `make own-checks`, `make check-faults` | the project's own checks on the final layout, and each of them on a bad input |
 | `make model` | the Murphi models |

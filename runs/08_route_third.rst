@@ -105,5 +105,25 @@ between drt and final), which has not yet run on this design. Whether the
 trial's global route shortens the detailed route is not known until it
 runs.
 
+Sign-off on the tree-stage netlist
+----------------------------------
+
+``signoff run --only`` on the 4_cts.odb of this tree, with the nets that
+share an instance's name renamed as flow/final.tcl now does, and
+1_synth.v. These check the netlist, not a routed layout::
+
+    PASS  gatesim      24 of 24 items passed, 285 s
+    PASS  size         2 of 2 items passed (46010 of the 100000 cells planned)
+    PASS  equiv        6 of 6 items passed (scan_en = 0, test_mode = 0)
+    PASS  rtl          6 of 6 items passed, 340 s
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+
+Before the rename, gatesim failed on the final netlist because Yosys found
+a cell and a net of the same name (``cclk_controller_delay1186``).
+
 Not run on this layout: fill, GDS, extraction, the views, the full
 sign-off run and the project's own checks on the final database.

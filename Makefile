@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_OUT = build/flow
-THREADS = 8
+THREADS = 12
 FIRE_QUEUE_DEPTH = 16
 export FLOW_OUT THREADS FIRE_QUEUE_DEPTH
 

@@ -12,10 +12,11 @@ if {![grt::have_routes]} {
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7
 utl::teeStringBegin
-# The router stops after 20 passes and writes its database even with violations left, which
-# the ECO stage then routes again. The route of the third tree stalled at 78 from its ninth pass.
+# The router stops after 10 passes and writes its database even with violations left, which
+# the ECO stage then routes again. The route of the third tree stalled at 78 from its ninth pass,
+# where each pass worked on a few stubborn tiles for 12 to 15 minutes on little more than one core.
 detailed_route \
-  -droute_end_iter 20 \
+  -droute_end_iter 10 \
   -output_drc $out/reports/6_drt_drc.rpt \
   -output_maze $out/reports/6_drt_maze.log \
   -verbose 1

@@ -71,13 +71,55 @@ puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
 
 # route
+# The router can stop with DRT-1231, a pin without an access point, on nets that the ECO did
+# not touch. Their wires are then removed as well and the route runs once more.
 set_routing_layers -signal M2-M7 -clock M4-M7
-utl::teeStringBegin
-detailed_route \
-  -output_drc $out/reports/6_eco_drc.rpt \
-  -output_maze $out/reports/6_eco_maze.log \
-  -verbose 1
-set route_log [utl::teeStringEnd]
+proc eco_route {out} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter 5 \
+      -output_drc $out/reports/6_eco_drc.rpt \
+      -output_maze $out/reports/6_eco_maze.log \
+      -verbose 1
+  } message]
+  return [list $failed $message [utl::teeStringEnd]]
+}
+lassign [eco_route $out] failed message route_log
+if {$failed} {
+  if {![string match *DRT-1231* "$message $route_log"]} {
+    error "eco route stopped: $message"
+  }
+  set stuck {}
+  foreach line [split "$message\n$route_log" \n] {
+    if {[regexp {No access point for ([^ /]+)/([^ ]+)} $line -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set stuck [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    if {[regexp {access point found for pin on net ([^ .]+)} $line -> net_name]} {
+      dict set stuck $net_name 1
+    }
+  }
+  if {[dict size $stuck] == 0} {
+    error "eco route stopped with DRT-1231 but named no net: $message"
+  }
+  foreach name [dict keys $stuck] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1231 on [dict size $stuck] nets, their wires removed, routing again"
+  lassign [eco_route $out] failed message route_log
+  if {$failed} {
+    error "eco route stopped again: $message"
+  }
+}
 set violations ""
 foreach line [split $route_log \n] {
   regexp {Number of violations = (\d+)} $line -> violations
@@ -86,6 +128,9 @@ if {$violations eq ""} {
   error "eco route printed no violation count"
 }
 puts "eco route violations: $violations"
+set report [open $out/reports/6_eco_violations.txt w]
+puts $report "eco route violations $violations"
+close $report
 
 check_antennas -report_file $out/reports/6_eco_antennas.txt
 write_db $out/6_eco.odb

@@ -30,6 +30,22 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
+# picture of the routed layout
+# Drawn in a session of its own, since the supply wiring, which covers the cells and signal
+# wires in a batch picture, is dropped from that session before it is drawn.
+if {[info exists ::env(FINAL_PICTURE)]} {
+  read_db $::env(FLOW_OUT)/7_final.odb
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  set ::env(QT_QPA_PLATFORM) offscreen
+  save_image -resolution 0.12 $::env(FLOW_OUT)/7_final.png
+  exit
+}
+
 source [file dirname [info script]]/common.tcl
 
 # The routed database is 6_drt, or 6_eco where the ECO stage has run on it.
@@ -69,6 +85,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $out/final.v
+exec env FINAL_PICTURE=1 openroad -exit -no_init [info script] > $out/reports/7_final_picture.log 2>@1
 
 # gds
 # The kit's technology file for KLayout names its LEF relative to the DEF's folder, so a copy

@@ -102,8 +102,9 @@ are the Murphi models.
        the pclk tree rooted in the north band, a pin flop on each port.
      - Tree trial at the first placement, insertion measured at SS by
        scripts/clock_report.tcl: 385.1 and 382.8 ps on the trial tree,
-       338.5 and 334.3 ps on the third (runs/03, runs/07), and on the
-       routed layout in runs/08
+       338.5 and 334.3 ps on the third (runs/03, runs/07), and 321.8 ps
+       cclk and 333.0 ps pclk on its routed layout, after the late derate
+       (runs/09, layout A)
    * - 10
      - At 53% utilization the core is about 130 to 140 um wide, and four
        slots of 35 um need 140 um plus halos. A 150 um die starts near 40%.
@@ -130,7 +131,10 @@ are the Murphi models.
        paths between the cclk and pclk trees.
      - lesser
      - Hold repair of these paths in shift, and no false path there.
-     - Sign-off hold in mode shift
+     - Sign-off hold in mode shift: +15.4 ps at SS and +4.4 ps at TT, and
+       -5.5 ps at FF on 8 endpoints, the same scan-data path as in func
+       (runs/09, layout A); open until the ECO stage's hold repair is
+       signed off
    * - 14
      - The unit table sums to 13,000 flops, not the 11,000 stated.
      - lesser

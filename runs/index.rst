@@ -98,3 +98,13 @@ the standard-cell area without macros.
      - 78 after iteration 10
      - 9,737 (55,198 cells)
      - 08_route_third.rst
+   * - route and sign-off, layout A (no ECO)
+     - 3a89492
+     - final; full sign-off run
+     - +3.6 (worst of both, sign-off, extracted)
+     - 0
+     - -5.5
+     - 0
+     - 81 from the router; 73 deck markers on 45 of 225 windows
+     - 9,735 (55,179 cells)
+     - 09_route_signoff.rst

@@ -11,59 +11,74 @@ a 1.0625 GHz core clock (cclk), a 781.25 MHz port clock (pclk) and a
 100 MHz scan clock. It is to be signed off in functional, scan shift and
 at-speed capture modes.
 
-![Placement of niwot_toc: register files in the south band, port pins on the north edge, test pins on the west edge](runs/place.png)
+![Routed niwot_toc: register files in the south band, port pins on the north edge, test pins on the west edge, signal wires on M2 to M7](runs/route.png)
 
-The picture is the first placement (runs/02_first_placement.rst), made by flow/place.tcl and reduced to 600 pixels with ImageMagick.
+The picture is layout A of runs/09_route_signoff.rst, the detailed route
+as the router left it, drawn by flow/final.tcl without the supply wiring
+and reduced to 600 pixels with ImageMagick.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commits given
-there; runs/index.rst lists every run. Sign-off (`signoff run` in full) has
-not yet run on a routed layout, so nothing below is signed off.
+there; runs/index.rst lists every run. The full sign-off run (`signoff run`,
+every mode at SS, TT and FF) has run on one routed layout, layout A of
+runs/09 (commit 3a89492, the detailed route without the ECO stage). Its
+verdict is SIGNOFF FAIL, so nothing below is signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| cclk setup at SS, 1.0625 GHz | slack >= 0 | +3.0 ps placed, ideal clocks; +0.06 ps (worst of both clocks) after global route on the third tree, flow estimate | runs/02 (7e0d97f), runs/08 (2a2b8ce) |
-| pclk setup at SS, 781.25 MHz | slack >= 0 | +256.5 ps placed, ideal clocks | runs/02 (7e0d97f) |
-| Hold at FF | slack >= 0 | +4.29 ps after global route on the third tree, flow estimate | runs/08 (2a2b8ce) |
-| Clock insertion at SS, late derate | <= 350 ps | 338.5 ps cclk, 334.3 ps pclk on the third tree with estimated wires; not yet measured on a routed layout | runs/07 (2a2b8ce) |
-| Clock skew per domain | <= 80 ps | 48.3 ps cclk, 59.8 ps pclk at SS on the third tree | runs/07 (2a2b8ce) |
-| SLVT share of cells | <= 28% | 12.28% after global route | runs/08 (2a2b8ce) |
-| Starting utilization | 53% | 53.0% at floorplan, 63.7% after global route | runs/02, runs/08 |
-| Outline | aspect <= 1.2 | die 141.912 x 142.020 um (20,154 um2), core 137.592 x 137.700 um | runs/02 (7e0d97f) |
-| Size | about 50,000 placed cells | 50,160 placed, 55,198 after the tree, hold buffers and global route | runs/02, runs/08 |
-| Update rate, spread traffic | >= 4.0 per cclk cycle | 4.00 | bench `+test=capacity` (1678b1b) |
-| Firing rate, four-port masks | >= 1.0 per pclk cycle | 1.00 | bench `+test=fire_rate` (1678b1b) |
-| Completion to firing, no contention | <= 11 cclk cycles | 11 | bench `+test=latency` (1678b1b) |
-| Coverage, lines and branches | >= 90% | 100% and 100% | `make test` (1678b1b) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make test` (1678b1b) |
-| Global route overflow | 0 | 0 | runs/08 (2a2b8ce) |
-| Static IR drop per rail | <= 3% | not yet run | |
-| Timing in func, shift and capture at SS and FF, extracted | slack >= 0 | not yet run on a routed layout | |
-| Controller simulations | exact pulse pairs, no pulse under 45% | pass on the RTL | scripts/occ_sim (d68140a) |
+| Setup at SS, cclk 1.0625 GHz and pclk 781.25 MHz | slack >= 0 | +3.6 ps in func and capture, +356.3 ps in shift (sign-off, extracted, worst of both clocks) | runs/09 layout A (3a89492) |
+| Hold at SS, TT and FF | slack >= 0 | +15.4 ps SS, +4.4 ps TT, **-5.5 ps FF** in all three modes, 8 endpoints (sign-off) | runs/09 layout A (3a89492) |
+| Clock insertion at SS, late derate | <= 350 ps | 321.8 ps cclk, 333.0 ps pclk on the routed layout (scripts/clock_report.tcl) | runs/09 layout A (3a89492) |
+| Clock skew per domain | <= 80 ps | 49.8 ps cclk, 77.2 ps pclk at SS on the routed layout | runs/09 layout A (3a89492) |
+| SLVT share of cells | <= 28% | 12.28% of 55,179 cells | runs/09 layout A (3a89492) |
+| Starting utilization | 53% | 53.45% at floorplan, 63.67% in the final layout | runs/09 layout A (3a89492) |
+| Outline | aspect <= 1.2 | die 141.912 x 142.020 um (20,154 um2), core 137.592 x 137.700 um | runs/09 (3a89492) |
+| Size | about 50,000 placed cells | 50,160 placed, 55,179 in the final layout | runs/02, runs/09 |
+| Update rate, spread traffic | >= 4.0 per cclk cycle | 4.00 | bench `+test=capacity` (1678b1b), and sign-off bench on runs/09 |
+| Firing rate, four-port masks | >= 1.0 per pclk cycle | 1.00 | bench `+test=fire_rate` (1678b1b), and sign-off bench on runs/09 |
+| Completion to firing, no contention | <= 11 cclk cycles | 11 | bench `+test=latency` (1678b1b), and sign-off bench on runs/09 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | `make test` (1678b1b), sign-off on runs/09 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make test` (1678b1b), sign-off on runs/09 |
+| Global route overflow | 0 | 0 | runs/09 (d716331) |
+| Detailed route violations | 0 | **81** Rect Only on M5, on 12 clock nets | runs/09 layout A (b90a196) |
+| DRC deck | no marker | **73** markers on 45 of 225 windows (M5.W.3, M6.W.3, M7.W.3, M5.AUX.3), all on clock wires of twice the minimum width | runs/09 layout A (3a89492) |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | runs/09 layout A (3a89492) |
+| Slew at every pin | <= 0.32 ns | **2.15 ns** at 8 pins on the two tie cells' nets, every mode and corner; scan_clk port unbuffered | runs/09 layout A (3a89492) |
+| Static IR drop per rail | <= 3% | **4.78% VDD, 3.53% VSS**, worst at the register files | runs/09 layout A (3a89492) |
+| Power on the workload | none set | 86.9 mW, of which 62.8 mW the register files and 8.8 mW the clock | runs/09 layout A (3a89492) |
+| Controller simulations | exact pulse pairs, no pulse under 45% | pass on the final netlist | runs/09 layout A (3a89492) |
+| Scan flush of every chain, four-state reset | pass | pass on the final netlist | runs/09 layout A (3a89492) |
 
 ## Status
 
 The RTL, the testbench, the reference model and the Murphi models are
 complete at full size, with `FIRE_QUEUE_DEPTH` 16. The flow runs from
-synthesis through the third clock tree and global route on the full design
-(runs/07, runs/08). Sign-off groups run on the netlist of the third tree
-(commit 2a2b8ce, with its nets renamed as flow/final.tcl now does) passed
-gatesim, size, equiv, rtl, structure, crossings, placement, macros and
-grid; they are checks of that netlist, not of a routed layout. The open
-items are:
+synthesis to GDS on the full design, and the full sign-off run has run on
+layout A of runs/09_route_signoff.rst (detailed route without the ECO
+stage, commit 3a89492): SIGNOFF FAIL, with 23 checks passed and these
+failed, each a row of signoff/pending:
 
-- detailed route: the route of the third tree stalled at 78 violations
-  and was stopped after 4.5 hours, before it wrote a database
-  (runs/08_route_third.rst), so there is no GDS, no extracted timing in any
-  mode or corner, no IR-drop, DRC or LVS figure and no full sign-off run,
-  and the design is not signed off. The global route now leaves less room
-  on M2 and M3, the router stops after 20 passes, and the ECO stage routes
-  what is left; that flow has not yet run;
-- `make signoff` now runs the full sign-off, the project's own checks
-  (`make own-checks`) and their fault cases (`make check-faults`), but has
-  not yet run end to end; the fault cases were run on the tree-stage
-  database (`FAULT_STAGE=4_cts`), where each check rejected its bad input.
+- hold at FF: -5.5 ps in every mode, 8 endpoints;
+- electrical: 8 pins at 2.15 ns of slew on the nets of the design's two tie
+  cells, and the scan_clk port without a buffer;
+- routing and DRC: 81 Rect Only markers from the router, and 73 width and
+  bend markers from the DRC deck, all on clock wires that the tree's
+  non-default rule draws at twice the minimum width, which the kit
+  forbids;
+- IR drop: 4.78% on VDD and 3.53% on VSS against 3%, at the register files,
+  which draw 72% of the power through the macro grid.
+
+The project's own checks all pass on layout A (insertion, skew, SLVT
+share, utilization, controller, four-state and scan-flush simulations,
+floorplan rules).
+
+The ECO stage (`make eco`, flow/eco.tcl) now narrows the clock wires to the
+layer's width, gives each tie load its own tie cell, buffers scan_clk and
+repairs hold on the routed parasitics. Its first run on this route had not
+ended when these figures were written; see runs/09 for its state. The IR
+drop needs more straps and vias over the register files at the floorplan
+stage, which means a new run from the floorplan; it has not been made.
 
 RTL freeze is declared at commit b534cb3, the last change to `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing
@@ -81,7 +96,7 @@ test. The outline above is the one that the freeze fixes.
 | `scripts/` | the project's own checks (floorplan, clock tree, Vt share, controller, scan and four-state simulations) |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and the sign-off figures (`runs/signoff.csv`, written by `signoff run --record`) |
 
 ## Tools
 

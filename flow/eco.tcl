@@ -177,40 +177,47 @@ proc eco_route {out} {
   } message]
   return [list $failed $message [utl::teeStringEnd]]
 }
-lassign [eco_route $out] failed message route_log
-if {$failed} {
-  if {![string match *DRT-1231* "$message $route_log"]} {
-    error "eco route stopped: $message"
-  }
+# The pins named by DRT-1231 in a route's log, as nets
+proc stuck_nets {block text} {
   set stuck {}
-  foreach line [split "$message\n$route_log" \n] {
-    if {[regexp {No access point for ([^ /]+)/([^ ]+)} $line -> inst_name pin_name]} {
+  foreach line [split $text \n] {
+    if {[regexp {No access point for ([^ /]+)/([^ ]+)} $line -> inst_name pin_name] ||
+        [regexp {Pin ([^ /]+)/([^ /]+) does not have access point} $line -> inst_name pin_name]} {
       set inst [$block findInst $inst_name]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set stuck [[$iterm getNet] getName] 1
-        }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $inst_name, which the database lacks"
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set stuck [[$iterm getNet] getName] 1
       }
     }
     if {[regexp {access point found for pin on net ([^ .]+)} $line -> net_name]} {
       dict set stuck $net_name 1
     }
   }
-  if {[dict size $stuck] == 0} {
+  return [dict keys $stuck]
+}
+
+# Up to three more routes, each after the wires of the nets that the last one named are removed.
+set tries 0
+lassign [eco_route $out] failed message route_log
+while {$failed} {
+  if {![string match *DRT-1231* "$message $route_log"] || [incr tries] > 3} {
+    error "eco route stopped: $message"
+  }
+  set stuck [stuck_nets $block $route_log]
+  if {[llength $stuck] == 0} {
     error "eco route stopped with DRT-1231 but named no net: $message"
   }
-  foreach name [dict keys $stuck] {
+  foreach name $stuck {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: DRT-1231 on [dict size $stuck] nets, their wires removed, routing again"
+  puts "eco: DRT-1231 on [join $stuck {, }], their wires removed, routing again"
   lassign [eco_route $out] failed message route_log
-  if {$failed} {
-    error "eco route stopped again: $message"
-  }
 }
 set violations ""
 foreach line [split $route_log \n] {

@@ -165,8 +165,18 @@ from the corner pin, controllers included::
   wrong: SCAN FLUSH PASS.
 - scripts/check_floorplan.tcl on 7_final: pass.
 
-``make check-faults`` was not run on this layout; its last run was on the
-tree-stage database (runs/08_route_third.rst).
+``make -o final FLOW_OUT=build/flow5 check-faults`` on layout A: every own
+check rejected its bad input for the right reason::
+
+    fault occ_sim: caught, domain 0: FAIL: capture for domain 0 at phase 13.0 ps gave 3 pulses, expected 2
+    fault four_state: caught, FAIL: unknown control output at 144.6 ns: rx_ready 1111 rx_credit xxxx ...
+    fault scan_flush: caught, chain 2: 2002 flops, 65 of 65 bits wrong
+    fault vt_share.tcl: caught, VT SHARE FAIL: SLVT is 35.00% of 55179 cells in 7_final, over 28%
+    fault utilization.tcl: caught, UTILIZATION FAIL: aspect ratio 1.300 over 1.2
+    fault clock_report.tcl: caught, tree cells not SLVT: clkbuf_leaf_234_cclk_tree_regs (BUFx12f_ASAP7_75t_L)
+
+The floorplan check's two fault cases (a turned register file, a moved
+port pin) are in ``make ci-floorplan`` and were not run on this layout.
 
 The routed layout, drawn by flow/final.tcl without the supply wiring and
 reduced to 600 pixels with ImageMagick, is runs/route.png.
@@ -187,7 +197,11 @@ Before the repair, on the routed database's own extraction with the
 narrowed clock wires, the flow estimate was +3.63 ps of setup and -5.55 ps
 of hold, against sign-off's +3.58 and -5.54 ps on layout A.
 
-The ECO route's first pass was still running when this record was
-written (30% of the die after 11 minutes), so layout B has no figures
-here yet.
+The first ECO run, at 8 threads, stopped 20 minutes into its route's
+first pass with ``[ERROR DRT-1231] Pin u_bank0.h1_count\[4\]_reg/SE does
+not have access point``, on the scan-enable net, which the ECO did not
+touch. The script then read only the router's other wording of DRT-1231,
+so it stopped instead of removing that net's wires and routing again
+(fixed in ece3058). The second run, at 12 threads, was still routing when
+this record was written, so layout B has no figures here yet.
 

@@ -75,8 +75,10 @@ floorplan rules).
 
 The ECO stage (`make eco`, flow/eco.tcl) now narrows the clock wires to the
 layer's width, gives each tie load its own tie cell, buffers scan_clk and
-repairs hold on the routed parasitics. Its first run on this route had not
-ended when these figures were written; see runs/09 for its state. The IR
+repairs hold on the routed parasitics. Its first run on this route stopped
+on a pin without an access point (DRT-1231), which the script now handles;
+a second run had not ended when these figures were written, so the ECO
+stage has no sign-off figure yet (runs/09). The IR
 drop needs more straps and vias over the register files at the floorplan
 stage, which means a new run from the floorplan; it has not been made.
 

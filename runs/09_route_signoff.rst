@@ -202,6 +202,11 @@ first pass with ``[ERROR DRT-1231] Pin u_bank0.h1_count\[4\]_reg/SE does
 not have access point``, on the scan-enable net, which the ECO did not
 touch. The script then read only the router's other wording of DRT-1231,
 so it stopped instead of removing that net's wires and routing again
-(fixed in ece3058). The second run, at 12 threads, was still routing when
-this record was written, so layout B has no figures here yet.
+(fixed in ece3058). The second run, at 12 threads, stopped on the same pin
+12 minutes into its first pass, removed the wires of that pin's net
+(net984) and routed again; the retry passed that point. Its first pass
+took 24 minutes and left 1,278 violations (Short 564, eolKeepOut 391,
+Metal Spacing 121, CutSpcTbl 71, EOL 59, Recheck 66, Rect Only 6 on M5).
+Its later passes were still running when this record was written, so
+layout B has no final, GDS or sign-off figures here yet.
 

@@ -51,3 +51,8 @@ min = 1.0
 [[goal]]
 figure = "bench_fire_latency"
 max = 11
+
+# outline, fixed at RTL freeze: 141.912 x 142.020 um from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20155

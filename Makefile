@@ -35,7 +35,7 @@ grep -q 'u_bank1.u_arm_ram.u_macro is R0, not MY' $(FLOW_OUT)/logs/floorplan_fau
 grep -q 'pin p2_rx_valid .* outside quarter 2' $(FLOW_OUT)/logs/floorplan_fault.log
 endef
 
-.PHONY: synth floorplan place cts grt drt eco final model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts grt drt eco final ir-estimate model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL),$(FLOW_OUT)/1_synth.v,yosys -c flow/synth.tcl)
@@ -61,6 +61,11 @@ eco: drt
 
 final: eco
 	$(call stage,final,flow/common.tcl flow/final.tcl $(SDC) $(FLOW_OUT)/6_eco.odb,$(FLOW_OUT)/7_final.odb,FINAL_INPUT=6_eco $(OPENROAD) flow/final.tcl)
+
+# static drop of the grid on the placed database, at the loads that sign-off's analysis uses
+ir-estimate: place
+	IR_DB=$(FLOW_OUT)/3_place.odb IR_OUT=$(FLOW_OUT)/ir_estimate $(OPENROAD) scripts/ir_estimate.tcl > $(FLOW_OUT)/logs/ir_estimate.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/ir_estimate.log; exit 1; }
+	grep '^IR ESTIMATE' $(FLOW_OUT)/logs/ir_estimate.log
 
 model:
 	models/run.sh

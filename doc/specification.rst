@@ -762,7 +762,9 @@ Trees
 The cclk tree is rooted at the core center, near the crossbar and the
 sequencer. The pclk tree is rooted on the vertical center line, between the
 core center and the north band, where the pclk logic lies. All clock cells
-are SLVT. Clock nets use double width and spacing on M5 to M7. Skew must be
+are SLVT. Clock nets on M5 to M7 keep the layer's width with twice its
+spacing, because the kit forbids a width that is an even multiple of the
+minimum. Skew must be
 at most 80 ps per domain. The RAM clock pins hang on the same tree as the
 bank registers and may arrive early, to ease the 50 ps hold of the RAM
 inputs. A tree trial on the first placement measures the insertion delay.
@@ -772,7 +774,11 @@ tree of the storage clock gates, and one small tree behind each gate. The
 register tree is delayed by whole buffer stages at the root until the
 domain's skew is under 60 ps, which leaves 20 ps of the limit to routing.
 The controller's own flops run on the ungated PLL clock and reach the mean
-register arrival through a chain of buffers beside the controller.
+register arrival through a chain of buffers beside the controller. Their
+synchronizers take ``test_cap_req`` and ``scan_en`` from ports, and every
+register on a port path must be clocked within 5% of the period of the mean
+arrival of those registers. Without the chain the controller flops would be
+clocked about 300 ps ahead of the port registers of the tree.
 
 Modes
 =====
@@ -839,6 +845,11 @@ to 16, the accepted value nearest to the target of about 50,000 placed cells.
 The queue still sustains one firing per pclk cycle at this depth (section
 Firing queue depth).
 
+The locked limits give the design a planned size of 100,000 cells. That
+figure is a bound with room for synthesis settings, and the size check allows
+1.5 times it. This specification keeps its own planned size of about 50,000
+placed cells.
+
 .. table:: Flops by unit at depth 16, from the synthesized netlist
 
    ==========================  =====================  ===================
@@ -867,11 +878,13 @@ controller.
 Area and outline
 ----------------
 
-The floorplan stage sums the LEF areas of the synthesized cells and macros,
+The outline was set from the LEF areas of the synthesized cells and macros,
 10,046.5 um² at depth 16 of which the eight macros (8.36 um x 33.6 um each)
-take 2,247 um², and sets a square core at 53% utilization. The core width is
+take 2,247 um², as a square core at 53% utilization. The core width is
 rounded to a multiple of four sites (0.216 um), so that the bank slots start
-on the site grid, and the height to whole rows (0.27 um).
+on the site grid, and the height to whole rows (0.27 um). The floorplan stage
+now takes the core and die below as fixed figures, and the floorplan rule
+check holds the placed design to them.
 
 .. table:: Outline at depth 16
 
@@ -958,14 +971,41 @@ Power grid
 ==========
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and a mesh on M8
-and M9. The block supply pins are on M9. Signals route up to M7. The RAMs
-have their supply on M4 and connect to the M5 straps over them. The static
+and M9. The block supply pins are on M9. Signals route up to M7. The static
 IR drop is judged with feed points on the M9 mesh at the bump pitch of the
-parent, with 2 mW per RAM (16 mW for the eight). The sign-off configuration
-assumes bumps on a 25 um checkerboard that alternates VDD and VSS, so each
-rail has a bump every 50 um along a row, and puts one feed point for each
-bump on the nearest M9 strap of its rail. The limit is 3% per rail (18.9 mV at 0.63 V). It is the part of the
-drop allotted to this level, because the drop of the parent grid adds to it.
+parent. The sign-off configuration assumes bumps on a 25 um checkerboard that
+alternates VDD and VSS, so each rail has a bump every 50 um along a row, and
+puts one feed point for each bump on the nearest M9 strap of its rail. The
+limit is 3% per rail (21 mV at the typical corner's 0.7 V). It is the part of
+the drop allotted to this level, because the drop of the parent grid adds to
+it.
+
+The drop analysis loads each RAM with its own Liberty power on the workload,
+about 5.85 mW, plus the 2 mW per RAM that the locked limits add to each
+instance, so 7.85 mW per RAM. Both parts are estimates, since the RAM has
+only a typical model. The eight RAMs then draw about 63 mW of
+the block's 87 mW, all of it in the south band, and set the grid.
+
+.. table:: Power grid
+
+   =====  ==================  =========  ==========================================
+   Layer  Width (um)          Pitch      Use
+   =====  ==================  =========  ==========================================
+   M1,M2  0.018               0.54       Cell rails
+   M5     0.12                5.4        Straps, vertical
+   M5     0.12                1.08       Over each RAM and its keep-out, to every M4
+                                         supply stripe of the RAM
+   M6     0.288               5.4        Straps, horizontal
+   M7     0.544               2.7        Straps, vertical, the widest odd multiple
+                                         of the minimum below the 0.64 um limit
+   M8,M9  1.96                10.8       Mesh and block pins, 1 um or more apart
+   =====  ==================  =========  ==========================================
+
+The pitch is that of one VDD and VSS pair. The RAMs' supply pins are 45
+horizontal M4 stripes of each rail across the full RAM width. At a pair
+pitch of 5.4 um only one or two M5 straps of each rail would cross a RAM, so
+the RAM grid has its own M5 straps at 1.08 um. The M6 to M7 vias use a cut
+pitch of 0.34 by 0.08 um, which the V6 spacing rule needs.
 
 Port timing
 ===========

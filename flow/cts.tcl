@@ -270,16 +270,18 @@ dict for {ram domain} $rams {
 }
 
 # non-default rule on the clock nets
+# The layer's own width with twice its spacing. The kit forbids a width that is an even
+# multiple of the layer's minimum (M5.W.3 to M7.W.3), so the rule widens only the spacing.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
-assign_ndr -ndr clock_double -all_clocks
+create_ndr -name clock_spaced -width $widths -spacing $spacings
+assign_ndr -ndr clock_spaced -all_clocks
 
 # constraints against the built tree
 set ::clock_tree_built 1
@@ -375,9 +377,10 @@ foreach domain {cclk pclk} {
 }
 
 # controller flops
-# The controller's own flops run on the ungated PLL clock and launch the gate's enable. A chain
-# of buffers beside the controller brings them to the mean register arrival at SS, so that
-# their paths to and from the tree stay within the skew limit.
+# The controller's own flops run on the ungated PLL clock. Their synchronizers take
+# test_cap_req and scan_en from ports, and sign-off holds every register on a port path to
+# within 5% of the period of those registers' mean arrival. A chain of buffers beside the
+# controller brings them to the mean register arrival at SS.
 foreach domain {cclk pclk} {
   lassign [branch_arrivals $domain] plain gated
   set arrivals [concat $plain $gated]
@@ -406,7 +409,7 @@ estimate_parasitics -placement
 
 # repair at ss and ff
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 global_connect

@@ -1,34 +1,9 @@
-# clock nets' width
-# The tree's rule gave the clock nets twice the layer's width on M5 to M7. The kit's rules
-# forbid a width that is an even multiple of the minimum (M5.W.3, M6.W.3, M7.W.3 in the DRC
-# deck), and every violation that the router left was Rect Only on M5, where such a wire meets
-# a via. The rule keeps its double spacing and takes the layer's own width, which narrows the
-# routed clock wires about their centre lines. Both the extraction and the repair session
-# narrow them, so that the repair sees their resistance; the nets with Rect Only are routed
-# again.
-proc narrow_clock_rule {block} {
-  set tech [ord::get_db_tech]
-  set rule [$block findNonDefaultRule clock_double]
-  if {$rule eq "NULL"} {
-    error "the database has no clock_double rule"
-  }
-  foreach name {M5 M6 M7} {
-    set layer [$tech findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} {
-      error "clock_double has no rule on $name"
-    }
-    $layer_rule setWidth [$layer getWidth]
-  }
-}
-
 # parasitics of the routed database
 # Extraction drops the router's patches from the database in memory, so the routed database
 # is extracted by this script in a session of its own and the repair session reads the SPEF.
 if {[info exists ::env(ECO_EXTRACT)]} {
   set out $::env(FLOW_OUT)
   read_db $out/6_drt.odb
-  narrow_clock_rule [ord::get_db_block]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $out/6_drt.spef
@@ -43,7 +18,6 @@ set ::clock_tree_built 1
 load_design $out/6_drt.odb constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-narrow_clock_rule $block
 
 # The kit has one set of extraction rules, so both corners read the same extraction.
 read_spef -corner ss $out/6_drt.spef
@@ -77,27 +51,20 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 
-# tie cells
-# Synthesis leaves one tie cell of each kind for the whole die, and their nets reached the
-# reset synchronizers' D and SETN pins and the controller gates' SE pins with a slew of 2.15
-# ns, against a limit of 0.32 ns. Each load now gets a tie cell of its own beside it.
-foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-  repair_tie_fanout -separation 1 $port
-}
-
-# scan clock port
-# The scan clock port met the two controllers' clock muxes with no buffer, which sign-off's
-# electrical check forbids for a digital port. One buffer near the port drives both.
-set scan_clk [$block findBTerm scan_clk]
-set port_box [$scan_clk getBBox]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net scan_clk \
-  -location [list [expr {([$port_box xMax] + 3 * $dbu) / double($dbu)}] [expr {[$port_box yMin] / double($dbu)}]] \
-  -buffer_name scan_clk_port_buf -net_name scan_clk_port
-puts "eco: scan_clk buffered by scan_clk_port_buf"
-
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# new cells padded by a site on each side, so that they take no pin access from a
+# routed neighbour (DRT-1231)
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moved [$inst getName]
+  }
+}
+if {[llength $moved]} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $routed [$inst getName]]} {
@@ -135,32 +102,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
-
-# clock nets with Rect Only
-set drc [open $out/reports/6_drt_drc.rpt]
-set rect_nets {}
-set kind ""
-foreach line [split [read $drc] \n] {
-  regexp {violation type: (.*)$} $line -> kind
-  if {$kind eq "Rect Only" && [regexp {srcs: (.*)$} $line -> sources]} {
-    foreach source [split [string trim $sources] " "] {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        dict set rect_nets $name 1
-      }
-    }
-  }
-}
-close $drc
-foreach name [dict keys $rect_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "6_drt_drc.rpt names net $name, which the database lacks"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: clock wires take the layer width, [dict size $rect_nets] clock nets with Rect Only routed again"
 
 # route
 # The router can stop with DRT-1231, a pin without an access point, on nets that the ECO did

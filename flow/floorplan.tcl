@@ -5,19 +5,12 @@ load_design $out/1_synth.v constraints/flow.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# die from the synthesized area
-# The core holds cells and macros at 53% utilization. Its width is a multiple of four
-# sites, so that the bank slots start on the site grid, and the margin is a multiple of
-# both the row height and the M4 pitch, so that the register file pins sit on tracks.
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-set utilization 0.53
-set side [expr {sqrt($cell_area / $utilization)}]
-set core_width [expr {round($side / 0.216) * 0.216}]
-set core_height [expr {round($side / 0.27) * 0.27}]
+# die and core, fixed at RTL freeze
+# The outline came from the frozen netlist at 53% starting utilization. The core width is a
+# multiple of four sites, so that the bank slots start on the site grid, and the margin is a
+# multiple of both the row height and the M4 pitch, so that the register file pins sit on tracks.
+set core_width 137.592
+set core_height 137.700
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -28,7 +21,13 @@ source $platform/openRoad/make_tracks.tcl
 
 # signals up to M7, M8 and M9 carry only power
 set_routing_layers -signal M2-M7 -clock M4-M7
-puts [format "floorplan: %.1f um2 of cells and macros, core %.3f x %.3f um" $cell_area $core_width $core_height]
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "floorplan: %.1f um2 of cells and macros, core %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # register files in the south band
 # Each bank has a slot a quarter of the core wide. The arm RAM (MY) takes the west end of
@@ -114,27 +113,37 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 
 # rails and straps
+# Sized for the register files' load: each draws 7.85 mW in the drop analysis (its Liberty power
+# on the workload and the specification's 2 mW on top), 63 of the 87 mW, all in the south
+# band. The grid is fed only at the bump points under M9. The M5 and M6 pair pitch of 5.4 um
+# put one or two straps of each rail over a register file; the M7 pitch of 2.7 um and the 1.96 um
+# M8 and M9 straps spread the bump current. M7 is at most 0.64 um wide (M7.W.2) and M8 and M9 at
+# most 2 um (M8.W.5), with 1 um between long M8 and M9 edges (M8.S.8).
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 2.7 -offset 2
+add_pdn_stripe -grid core -layer M8 -width 1.96 -spacing 1.24 -pitch 10.8 -offset 2
+add_pdn_stripe -grid core -layer M9 -width 1.96 -spacing 1.24 -pitch 10.8 -offset 2
 
 # vias
-# Above M6 the default via arrays break cut spacing (V6 and V7 want 0.045, V8 0.057),
-# so the cut pitch is given.
+# Above M6 the default via arrays break cut spacing (V6 and V7 want 0.045, V8 0.057), so the
+# cut pitch is given.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# register file supply pins on M4, under the M5 straps
+# register files
+# Their supply pins are horizontal M4 stripes across the full width. M5 straps at a 1.08 um
+# pair pitch over each register file cross every stripe, and take it to the core's M6.
 define_pdn_grid -name ram -macro -cells fakeregfile_128x64 -voltage_domains Core -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -27,7 +27,7 @@ set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

@@ -65,8 +65,24 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
   exit
 }
 
-# repair at both corners
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole die. Each load gets its own, beside it.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 1 $port
+}
+
+# port buffers
+# buffer_ports leaves out the clock ports. The PLL clock ports get their buffer beside the
+# controller when the tree is built; scan_clk gets one here, beside its port, which drives
+# both controllers' clock muxes.
 buffer_ports
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm scan_clk] getBBox]
+insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_SL \
+  -location [list [expr {([$port_box xMax] + 3.0 * $dbu) / $dbu}] [expr {double([$port_box yMin]) / $dbu}]] \
+  -buffer_name scan_clk_input -net_name scan_clk_input
+
+# repair at both corners
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

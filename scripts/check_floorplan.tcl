@@ -32,6 +32,15 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# outline fixed at RTL freeze: die 141.912 x 142.020 um, core inset 2.16 um
+foreach {name box width height inset} [list die $die 141.912 142.020 0 core $core 137.592 137.700 2.16] {
+  if {[$box xMin] != round($inset * $dbu) || [$box yMin] != round($inset * $dbu) ||
+      [$box dx] != round($width * $dbu) || [$box dy] != round($height * $dbu)} {
+    fail [format "%s is %.3f x %.3f um at (%.3f, %.3f), not %.3f x %.3f um at (%.2f, %.2f)" $name \
+      [um [$box dx]] [um [$box dy]] [um [$box xMin]] [um [$box yMin]] $width $height $inset $inset]
+  }
+}
+
 # a fault for the check's own test: one register file turned, one port pin moved west
 if {[info exists ::env(FLOORPLAN_FAULT)]} {
   set macro [$block findInst u_bank1.u_arm_ram.u_macro]

@@ -35,7 +35,7 @@ grep -q 'u_bank1.u_arm_ram.u_macro is R0, not MY' $(FLOW_OUT)/logs/floorplan_fau
 grep -q 'pin p2_rx_valid .* outside quarter 2' $(FLOW_OUT)/logs/floorplan_fault.log
 endef
 
-.PHONY: synth floorplan place cts grt drt eco final ir-estimate model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts grt drt eco final ir-estimate views model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL),$(FLOW_OUT)/1_synth.v,yosys -c flow/synth.tcl)
@@ -106,19 +106,30 @@ own-checks: final
 	  UTILIZATION_STAGE=$$stage $(OPENROAD) scripts/utilization.tcl 2>&1 | grep -E '^(UTILIZATION|utilization|die|core)' || status=1; \
 	done; \
 	scripts/occ_sim || status=1; \
+	scripts/occ_layout || status=1; \
 	scripts/four_state || status=1; \
 	scripts/scan_flush || status=1; \
 	FLOORPLAN=$(FLOW_OUT)/2_floorplan.odb PLACED=$(FLOW_OUT)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_OUT)/logs/check_floorplan.log 2>&1 || status=1; \
 	tail -1 $(FLOW_OUT)/logs/check_floorplan.log; \
 	exit $$status
 
+# hand-off views of the final layout, in views/
+views: final
+	$(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/views.log; exit 1; }
+	scripts/check_views $(FLOW_OUT)/views
+
 # each own check on a bad input, which it must reject
 check-faults: final
 	FAULT_STAGE=7_final scripts/check_faults
+	scripts/check_views --fault $(FLOW_OUT)/views
+	! scripts/occ_layout --fault > $(FLOW_OUT)/logs/occ_layout_fault.log 2>&1
+	grep -q '^OCC LAYOUT FAIL$$' $(FLOW_OUT)/logs/occ_layout_fault.log
+	grep -m1 -E '^(cclk|pclk) (ss|ff): FAIL: output high for [0-9.]+ ps at [0-9.]+ ps, shorter than' $(FLOW_OUT)/logs/occ_layout_fault.log
 
 signoff: final
 	@status=0; \
 	signoff run signoff/niwot_toc.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status

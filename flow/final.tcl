@@ -1,35 +1,3 @@
-# hand-off timing views, one corner per session
-# With both corners loaded the fast view takes the slow clock-to-output, so each Liberty view
-# is written by this script in a session of its own that reads one corner only, without the
-# common setup.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  set out $::env(FLOW_OUT)
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-  read_db $out/7_final.odb
-  foreach vt {L R SL} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_[string toupper $corner]_nldm_${date}.lib*]
-    }
-  }
-  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-
-  # The views are timed without the constraints' driving cells, because the model would count
-  # the clock port's driver into every arc. The controller gate's enable is held at 1 in func,
-  # which OpenSTA passes no clock edge through, so test_mode is left free.
-  set ::clock_tree_built 1
-  rename set_driving_cell {}
-  proc set_driving_cell {args} {}
-  read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports test_mode]
-  set_propagated_clock [all_clocks]
-  read_spef $out/final_$corner.spef
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name niwot_toc_$corner $out/niwot_toc_$corner.lib
-  exit
-}
-
 # picture of the routed layout
 # Drawn in a session of its own, since the supply wiring, which covers the cells and signal
 # wires in a batch picture, is dropped from that session before it is drawn.
@@ -130,9 +98,3 @@ read_spef -corner ff $out/final_ff.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# views
-write_abstract_lef -bloat_occupied_layers $out/niwot_toc.lef
-foreach corner {ss ff} {
-  exec env VIEW_CORNER=$corner openroad -exit -no_init [info script] > $out/reports/7_final_view_$corner.log 2>@1
-}

@@ -408,8 +408,17 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # repair at ss and ff
+# Hold is repaired here on placement parasitics, where each buffer is cheap, with a margin for the
+# 10 ps by which the routed hold fell short of the global route's estimate on layout A. The SI
+# hops between registers on different branches take about 10,000 buffers.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+
+# Legalizing those buffers moves clock leaf buffers and sinks by up to 10 um, which left 439
+# endpoints under zero hold, so hold is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 check_placement
 global_connect

@@ -27,7 +27,12 @@ set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15
+
+# Hold is repaired on placement parasitics, which read within 1 ps of the global route's at FF.
+# On the global route's own parasitics every buffer reroutes its nets, and 1,500 endpoints had
+# not finished after 35 minutes.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

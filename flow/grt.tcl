@@ -15,24 +15,26 @@ set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# hold
+# Repaired on placement parasitics ahead of the route. On the global route's own parasitics every
+# buffer reroutes its nets, and 1,500 endpoints had not finished after 35 minutes; after the
+# route, the router does not know the new buffers' nets and legalization crashes in it.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement
+
 # route
 pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
-# repair on routed parasitics
-# The repairs run outside the incremental window, because repair_timing inside it stops with
+# setup repair on routed parasitics
+# The repair runs outside the incremental window, because repair_timing inside it stops with
 # GRT-0228. The window then covers legalization and routes every net that changed.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-
-# Hold is repaired on placement parasitics, which read within 1 ps of the global route's at FF.
-# On the global route's own parasitics every buffer reroutes its nets, and 1,500 endpoints had
-# not finished after 35 minutes.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

@@ -5,10 +5,12 @@ Niwot-TOC design review
 The architecture was checked against the requirements by working concrete
 cases through it. Each row gives a fault with the case that shows it, its
 severity, the fix now in the design and the test or run that covers it. Rows
-17 to 21 concern later changes to the architecture. Rows 22 to 27 were found
-during implementation, by unit tests, by the testbench and by the Murphi
-models. The runs named ``+test=`` are testbench runs, and the ``.m`` files
-are the Murphi models.
+1 to 16 come from the review of the plan, and rows 17 to 21 from the review
+of later changes to the architecture. Rows 22 to 27 were found during
+implementation, by unit tests, by the testbench and by the Murphi models.
+The runs named ``+test=`` are testbench runs (``make test``), the ``.m``
+files are the Murphi models (``make model``), and scripts/ holds the
+project's own checks. A row whose cover has not passed says so.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,8 @@ are the Murphi models.
      - The crossing flag of a same-row predecessor in B3 clears armed and
        mask in the word that the successor takes. Distances 2 to 4 take the
        arm word as written.
-     - ``+test=forward``, ``models/bank_pipeline.m``
+     - ``+test=forward`` (two increments one cycle apart across a threshold
+       of 10, a clear, and counting again), ``models/bank_pipeline.m``
    * - 4
      - Two success increments of 2^47 in one cycle to an event armed at 1
        sum to 0 on 48 bits and do not fire, while one cycle apart they fire.
@@ -75,8 +78,8 @@ are the Murphi models.
        when ``test_mode && scan_en``). ``scan_en`` changes only while
        scan_clk is low. The window opens for two PLL cycles after a
        synchronized request with a synchronized low ``scan_en``.
-     - Controller simulation with scan_clk stopped low, four-state
-       simulation after reset with scan_clk idle
+     - scripts/occ_sim (both controllers, scan_clk stopped low outside
+       shift), scripts/four_state (after reset with scan_clk held low)
    * - 7
      - Measured from the ports, the update rate is at most 2.94 against a
        target of 4. With one-port masks a port gets at most 0.34 firings
@@ -111,7 +114,9 @@ are the Murphi models.
      - serious
      - Slot pitch of a quarter of the core width, with the bank logic
        extending north of the RAM row.
-     - Floorplan check of slot pitch, macro positions and utilization
+     - scripts/check_floorplan.tcl (slot edges, orientation, keep-outs,
+       utilization at the floorplan) and scripts/utilization.tcl, 53.45% at
+       the floorplan of runs/09 layout A
    * - 11
      - A collector of 8 groups leaves one spare slot against seven groups in
        flight, so two multi-crossing cycles in a row stall issue.
@@ -131,22 +136,28 @@ are the Murphi models.
        paths between the cclk and pclk trees.
      - lesser
      - Hold repair of these paths in shift, and no false path there.
-     - Sign-off hold in mode shift: +15.4 ps at SS and +4.4 ps at TT, and
-       -5.5 ps at FF on 8 endpoints, the same scan-data path as in func
-       (runs/09, layout A); open until the ECO stage's hold repair is
-       signed off
+     - Sign-off hold in mode shift. Not covered yet: on runs/09 layout A it
+       passes at SS (+15.4 ps) and TT (+4.4 ps) but fails at FF (-5.5 ps on
+       8 endpoints, the same scan-data path as in func). The hold repair of
+       the ECO stage has no sign-off figure yet
    * - 14
      - The unit table sums to 13,000 flops, not the 11,000 stated.
      - lesser
      - Table redone with the staging buffers and the later changes.
-     - Flop and cell count of the first synthesis
+     - runs/01_trial_synthesis.rst: 14,877 flops at depth 16, and the unit
+       table of the specification taken from that netlist
    * - 15
      - At FF the 640 RAM inputs have a 50 ps hold against 36 to 45 ps
        clock-to-output of the flops that drive them.
      - lesser
      - ``wmask_in`` tied high, room for hold buffers in the bank channels,
        RAM clock pins allowed to arrive early.
-     - Sign-off hold at FF, floorplan check of the channels
+     - Sign-off hold at FF. Not covered yet: on runs/09 layout A it fails by
+       5.5 ps on 8 endpoints, the worst a scan-data path from a bank to the
+       crossbar. The record does not list the other seven, so whether any
+       register-file input misses is not known. scripts/check_floorplan.tcl
+       holds the register files to their slots and keep-outs, which fixes the
+       channels, but no check measures the room left in them
    * - 16
      - The kit model of the register file has other ports than its LEF and
        ORs writes. The zero clear after reset does nothing in simulation.
@@ -160,7 +171,10 @@ are the Murphi models.
      - serious
      - ``pN_fire_ready`` is exempt from the pin-flop rule and drives the
        egress load enable and the read pointer through a few gates.
-     - ``+test=fire_rate``, ``+test=errors``, sign-off port budgets
+     - ``+test=fire_rate`` (random ``pN_fire_ready`` loses no firing),
+       ``+test=errors``, and sign-off slack in func and capture with the
+       port budgets of signoff/niwot_toc.limits.toml (setup met on runs/09
+       layout A, hold at FF open as in row 13)
    * - 18
      - A domain reset clears the pointer of its own side at once while the
        other side still uses the old value. The write side then sees free
@@ -196,8 +210,10 @@ are the Murphi models.
      - serious
      - Controller and reset synchronizer flops are excluded from the swap
        and the chains. The controller gate has its test enable tied low.
-     - Scan shift simulation through every chain, scan check on the
-       stitched netlist
+     - scripts/scan_flush (every chain shifted on the final netlist, passed
+       on runs/09 layout A), and scripts/check_floorplan.tcl, which fails on
+       a controller or reset-synchronizer flop made a scan flop or put on a
+       chain
    * - 22
      - Threshold 2^46 and a count written to 3 x 2^46 while armed. Two
        increments of 2^46 merged into one update do not fire, while applied
@@ -228,7 +244,8 @@ are the Murphi models.
      - serious
      - The crossing clear acts on the starting word of the successor, so an
        arm behind a crossing writes its own mask and sets armed.
-     - ``models/bank_pipeline.m``
+     - ``models/bank_pipeline.m``, ``+test=forward`` (the case at distances
+       1 to 5)
    * - 25
      - An arm at threshold 0 with mask 01 fires at once, and an arm at
        threshold 2 with mask 10 follows one cycle later. Without a clear for
@@ -238,7 +255,8 @@ are the Murphi models.
      - serious
      - A fire at once, by an arm or a counter write, counts as a crossing
        for the clear.
-     - ``models/bank_pipeline.m``
+     - ``models/bank_pipeline.m``, ``+test=forward`` (the case at distances
+       1 to 5)
    * - 26
      - ``issue_ok`` counted the groups in X2 to S0 and the next issue, but
        not the group that the current ``issue_ok`` grants in X1. With nine
@@ -247,7 +265,8 @@ are the Murphi models.
      - serious
      - ``issue_ok`` also counts the grant in flight, so issue is allowed
        while at most 8 groups are held.
-     - ``models/fire_order.m``, ``+test=forward``
+     - ``models/fire_order.m``, ``+test=forward`` (a stalled queue fills the
+       collector and stops issue)
    * - 27
      - ``pclk_rst_n`` released before the cclk sides of the firing queues
        have left RUN. The sequencer has not started to drop, so a firing

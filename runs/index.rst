@@ -1,9 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Setup is at SS and hold
-at FF, in ps, with 5% derates and the specification's uncertainty. Area is
-the standard-cell area without macros.
+Each row is one run of the flow on the full design, with its record in this
+folder. Setup is at SS and hold at FF, in ps, with 5% derates and the
+specification's uncertainty. A flow estimate is the flow's own timing on its
+own parasitics and the flow SDC. Sign-off figures are on extracted
+parasitics, in every mode. Cell area is the standard-cell area without
+macros. A figure that a run did not produce is marked "not measured" with
+the reason.
 
 .. list-table::
    :header-rows: 1
@@ -21,90 +25,123 @@ the standard-cell area without macros.
    * - trial synthesis
      - 9bc641c
      - synth
-     - not timed
-     - not timed
-     - not timed
-     - n/a
-     - n/a
+     - not measured, synthesis is not timed
+     - not measured, synthesis is not timed
+     - not measured, synthesis is not timed
+     - not measured, no route
+     - not measured, no route
      - 7,754 (depth 16), 8,459 (depth 32)
      - 01_trial_synthesis.rst
    * - first placement
      - 7e0d97f
      - place
-     - +3.0 / +256.5
+     - +3.0 / +256.5 (flow estimate, ideal clocks)
      - 0
      - -6.1 (ideal clocks)
-     - n/a
-     - n/a
+     - not measured, no route
+     - not measured, no route
      - 9,157
      - 02_first_placement.rst
    * - trial tree
      - d68140a
      - cts
-     - -1.4 (worst of both)
+     - -1.4 (worst of both, flow estimate; the record gives no split)
      - -4.9
      - +1.7
-     - n/a
-     - n/a
+     - not measured, no route
+     - not measured, no route
      - 9,763
      - 03_trial_tree.rst
    * - global route
      - 90cf7c3
      - grt
-     - +0.22 (worst of both)
+     - +0.22 (worst of both, flow estimate)
      - 0
      - +4.58
      - 0
-     - n/a
-     - not reported (55,726 cells)
+     - not measured, no detailed route
+     - not measured, the run reported 55,726 cells but no area
      - 04_global_route.rst
    * - detailed route
      - 90cf7c3
-     - drt, stopped in iteration 0
-     - not timed
-     - not timed
-     - not timed
-     - 0
-     - 4,879 at 50% of iteration 0
-     - not reported
+     - drt, stopped by hand in pass 0
+     - not measured, the router wrote no database
+     - not measured, the router wrote no database
+     - not measured, the router wrote no database
+     - 0 (its global route)
+     - 4,879 at 50% of pass 0
+     - not measured, the router wrote no database
      - 05_detailed_route_stopped.rst
    * - second tree
      - ec6cbb1
      - cts
-     - -1.65 (worst of both)
+     - -1.65 (worst of both, flow estimate)
      - -1.65
      - +1.68
-     - n/a
-     - n/a
-     - not reported
+     - not measured, no route
+     - not measured, no route
+     - not measured, the record gives 1,481 tree cells and 3,739 hold
+       buffers but no area
      - 06_tree_second.rst
    * - third tree
      - 2a2b8ce
      - cts
-     - +0.07 (worst of both)
+     - +0.07 (worst of both, flow estimate)
      - 0
      - +2.18
-     - n/a
-     - n/a
-     - not reported
+     - not measured, no route
+     - not measured, no route
+     - not measured, the record gives 1,438 tree cells and 3,202 hold
+       buffers but no area
      - 07_tree_third.rst
    * - route of the third tree
      - 2a2b8ce
-     - grt; drt stopped in iteration 11
-     - +0.06 (worst of both, flow estimate)
+     - grt; drt stopped by hand in pass 11
+     - +0.06 (worst of both, flow estimate after global route)
      - 0
      - +4.29
      - 0
-     - 78 after iteration 10
-     - 9,737 (55,198 cells)
+     - 78 after pass 10, by the router's count (no database written)
+     - 9,737 (55,198 cells, after global route)
      - 08_route_third.rst
-   * - route and sign-off, layout A (no ECO)
-     - 3a89492
-     - final; full sign-off run
-     - +3.6 (worst of both, sign-off, extracted)
+   * - global route, layer adjustments
+     - d716331
+     - grt
+     - +0.23 (worst of both, flow estimate)
      - 0
-     - -5.5
+     - +4.71
      - 0
-     - 81 from the router; 73 deck markers on 45 of 225 windows
+     - not measured at this stage, see the next row
+     - not measured, the record gives no area for this stage
+     - 09_route_signoff.rst
+   * - layout A: detailed route, final stage, full sign-off
+     - b90a196 (route), 3a89492 (final and sign-off)
+     - drt (10 passes), final, ``signoff run`` in full
+     - +3.6 (worst of both, sign-off; the record gives no split)
+     - 0 for setup; hold 17.1 ps over 8 endpoints
+     - -5.5 (sign-off, every mode)
+     - 0
+     - 81 Rect Only on M5 from the router; 73 deck markers on 45 of 225
+       windows
      - 9,735 (55,179 cells)
+     - 09_route_signoff.rst
+   * - ECO stage, first run
+     - 5eaf652
+     - eco, stopped by DRT-1231 in the first route pass
+     - +3.63 before repair (flow estimate, narrowed clock wires)
+     - not measured, the record gives none before repair
+     - -5.55 before repair (flow estimate)
+     - not measured, the ECO routes only with the detailed router
+     - not measured, stopped in the first pass
+     - not measured, no database written
+     - 09_route_signoff.rst
+   * - ECO stage, second run
+     - ece3058
+     - eco, route retried after DRT-1231, still running when recorded
+     - not measured, the run had not ended
+     - not measured, the run had not ended
+     - not measured, the run had not ended
+     - not measured, the ECO routes only with the detailed router
+     - 1,278 after the first pass
+     - not measured, the run had not ended
      - 09_route_signoff.rst

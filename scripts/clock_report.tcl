@@ -6,8 +6,7 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS)
 set report_file $reports/${stage}_clock.txt
 
 # one session per mode
-# A session holds one set of constraints, so each mode is measured by this script in a
-# session of its own and the verdicts are collected here.
+# A session holds one set of constraints, so the script runs itself once for each mode.
 if {![info exists ::env(CLOCK_MODE)]} {
   file mkdir $reports
   set report [open $report_file w]
@@ -79,9 +78,7 @@ set core [$block getCoreArea]
 set failures {}
 set lines [list "" "mode $mode"]
 
-# tree cells and pins
-# Every cell from a clock port to the registers is walked in the database. Registers and
-# macros end the walk, every other cell is a tree cell and must be SLVT.
+# tree cells and pins, from each clock port to the registers and macros
 set tree_pins {}
 set tree_cells {}
 foreach port {cclk pclk scan_clk} {
@@ -120,8 +117,7 @@ if {[llength $other_vt]} {
   lappend failures "tree cells not SLVT: [join [lrange $other_vt 0 9] {, }]"
 }
 
-# clock arrival per register pin
-# The late arrival of the rising edge at each sink, per corner, with the constraints' derates.
+# late rising arrival per sink and corner
 proc arrivals {pin clock} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
@@ -184,9 +180,7 @@ foreach clock $domains {
   }
 }
 
-# trunk of each tree
-# The trunk runs from the controller's gate through its mux and the root buffer to the first
-# cell with more than one load, where the tree builder started its H-tree.
+# trunk of each tree, up to the first cell with more than one load
 foreach clock {cclk pclk} {
   if {$mode eq "shift"} break
   set net ""

@@ -1,6 +1,7 @@
 import glob
 import os
 import re
+import subprocess
 
 MODEL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 
@@ -54,3 +55,23 @@ def write_wrappers(path, delay_ps=1):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return [path] + kit_model_files()
+
+
+def simulate(top, files, work, name, timeout, printed=(), prefix="", options=()):
+    """Compile and run one Icarus bench; return its log, or None and the compiler's errors."""
+    binary = f"{work}/{name}.vvp"
+    build = subprocess.run(["iverilog", "-g2012", *options, "-o", binary, "-s", top, *files],
+                           capture_output=True, text=True)
+    errors = [line for line in build.stderr.splitlines() if "error" in line.lower()]
+    if build.returncode or errors:
+        return None, [line for line in build.stderr.splitlines() if "ifnone" not in line][:20]
+    run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=timeout)
+    log = run.stdout + run.stderr
+    if run.returncode:
+        log += f"\nvvp exited with status {run.returncode}\n"
+    with open(f"{work}/{name}.log", "w") as handle:
+        handle.write(log)
+    for line in log.splitlines():
+        if line.startswith(printed):
+            print(prefix + line)
+    return log, []

@@ -42,8 +42,9 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-# The outline is set from the synthesized netlist at the starting utilization, so the target
-# holds at the floorplan. Later stages add tree, repair and hold cells and are reported only.
+# verdict
+# The starting utilization holds at the floorplan only. Later stages add tree, repair and hold
+# cells, so they are reported and not judged.
 set failures {}
 if {$aspect > $aspect_limit} {
   lappend failures [format "aspect ratio %.3f over %.1f" $aspect $aspect_limit]

@@ -51,6 +51,9 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 
+# Slew is repaired here too, since the routed wires can take a net over the limit that the
+# global route's estimate kept under it.
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 

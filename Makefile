@@ -26,13 +26,14 @@ else \
 fi
 endef
 
-# The floorplan check must fail on a turned register file and a moved port pin, and for
-# those reasons, not for a crash.
+# The floorplan check must fail on a turned register file, a moved port pin and a narrowed
+# die, and for those reasons, not for a crash.
 # $(call floorplan_fault,placed database)
 define floorplan_fault
 ! FLOORPLAN_FAULT=1 FLOORPLAN=$(FLOW_OUT)/2_floorplan.odb PLACED=$(1) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_OUT)/logs/floorplan_fault.log 2>&1
 grep -q 'u_bank1.u_arm_ram.u_macro is R0, not MY' $(FLOW_OUT)/logs/floorplan_fault.log
 grep -q 'pin p2_rx_valid .* outside quarter 2' $(FLOW_OUT)/logs/floorplan_fault.log
+grep -q 'die is 140.912 x 142.020 um' $(FLOW_OUT)/logs/floorplan_fault.log
 endef
 
 .PHONY: synth floorplan place cts grt drt eco final ir-estimate views model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault

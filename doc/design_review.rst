@@ -106,8 +106,9 @@ project's own checks. A row whose cover has not passed says so.
      - Tree trial at the first placement, insertion measured at SS by
        scripts/clock_report.tcl: 385.1 and 382.8 ps on the trial tree,
        338.5 and 334.3 ps on the third (runs/03, runs/07), and 321.8 ps
-       cclk and 333.0 ps pclk on its routed layout, after the late derate
-       (runs/09, layout A)
+       cclk and 333.0 ps pclk on its routed layout (runs/09, layout A), and
+       323.1 and 332.3 ps on the final layout of runs/12, after the late
+       derate
    * - 10
      - At 53% utilization the core is about 130 to 140 um wide, and four
        slots of 35 um need 140 um plus halos. A 150 um die starts near 40%.
@@ -116,7 +117,7 @@ project's own checks. A row whose cover has not passed says so.
        extending north of the RAM row.
      - scripts/check_floorplan.tcl (slot edges, orientation, keep-outs,
        utilization at the floorplan) and scripts/utilization.tcl, 53.45% at
-       the floorplan of runs/09 layout A
+       the floorplan of runs/09 layout A and of runs/12
    * - 11
      - A collector of 8 groups leaves one spare slot against seven groups in
        flight, so two multi-crossing cycles in a row stall issue.
@@ -136,10 +137,9 @@ project's own checks. A row whose cover has not passed says so.
        paths between the cclk and pclk trees.
      - lesser
      - Hold repair of these paths in shift, and no false path there.
-     - Sign-off hold in mode shift. Not covered yet: on runs/09 layout A it
-       passes at SS (+15.4 ps) and TT (+4.4 ps) but fails at FF (-5.5 ps on
-       8 endpoints, the same scan-data path as in func). The hold repair of
-       the ECO stage has no sign-off figure yet
+     - Sign-off hold in mode shift at SS, TT and FF, passed on the final
+       layout of runs/12_closure_run.rst (worst at FF, an SI hop inside
+       bank 1). Layout A of runs/09 had failed it at FF by 5.5 ps
    * - 14
      - The unit table sums to 13,000 flops, not the 11,000 stated.
      - lesser
@@ -152,12 +152,11 @@ project's own checks. A row whose cover has not passed says so.
      - lesser
      - ``wmask_in`` tied high, room for hold buffers in the bank channels,
        RAM clock pins allowed to arrive early.
-     - Sign-off hold at FF. Not covered yet: on runs/09 layout A it fails by
-       5.5 ps on 8 endpoints, the worst a scan-data path from a bank to the
-       crossbar. The record does not list the other seven, so whether any
-       register-file input misses is not known. scripts/check_floorplan.tcl
-       holds the register files to their slots and keep-outs, which fixes the
-       channels, but no check measures the room left in them
+     - Sign-off hold at FF, passed on every endpoint of the final layout of
+       runs/12_closure_run.rst, the register-file inputs included.
+       scripts/check_floorplan.tcl holds the register files to their slots
+       and keep-outs, which fixes the channels, but no check measures the
+       room left in them
    * - 16
      - The kit model of the register file has other ports than its LEF and
        ORs writes. The zero clear after reset does nothing in simulation.
@@ -173,8 +172,8 @@ project's own checks. A row whose cover has not passed says so.
        egress load enable and the read pointer through a few gates.
      - ``+test=fire_rate`` (random ``pN_fire_ready`` loses no firing),
        ``+test=errors``, and sign-off slack in func and capture with the
-       port budgets of signoff/niwot_toc.limits.toml (setup met on runs/09
-       layout A, hold at FF open as in row 13)
+       port budgets of signoff/niwot_toc.limits.toml, passed on the final
+       layout of runs/12_closure_run.rst
    * - 18
      - A domain reset clears the pointer of its own side at once while the
        other side still uses the old value. The write side then sees free
@@ -211,7 +210,7 @@ project's own checks. A row whose cover has not passed says so.
      - Controller and reset synchronizer flops are excluded from the swap
        and the chains. The controller gate has its test enable tied low.
      - scripts/scan_flush (every chain shifted on the final netlist, passed
-       on runs/09 layout A), and scripts/check_floorplan.tcl, which fails on
+       on runs/09 layout A and on the final layout of runs/12), and scripts/check_floorplan.tcl, which fails on
        a controller or reset-synchronizer flop made a scan flop or put on a
        chain
    * - 22

@@ -845,6 +845,11 @@ to 16, the accepted value nearest to the target of about 50,000 placed cells.
 The queue still sustains one firing per pclk cycle at this depth (section
 Firing queue depth).
 
+Hold repair adds far more than the estimate above. The SI hops between
+registers on different branches of a tree need about 13,000 hold buffers at
+FF, so the final layout holds about 65,600 cells, of which sign-off's size
+check counts about 46,000 with buffers and tie cells left aside.
+
 The locked limits give the design a planned size of 100,000 cells. That
 figure is a bound with room for synthesis settings, and the size check allows
 1.5 times it. This specification keeps its own planned size of about 50,000

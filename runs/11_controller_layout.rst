@@ -1,5 +1,5 @@
 Controller simulation on the laid-out controllers
-================================================
+=================================================
 
 scripts/occ_layout simulates the two clock controllers as they are laid
 out, with the delays of the layout. It takes from the netlist the fan-in of
@@ -181,10 +181,26 @@ after the gate's clock has fallen. The latch is thus what keeps the output
 clean in three of the four cases, and at cclk SS the enable arrives during
 the low phase in any case.
 
-Not run
--------
+Final layout
+------------
 
-The run on the final layout (final.v, 7_final.odb and the extracted
-final_ss.spef and final_ff.spef) is made by ``make signoff``, and it has not
-been made. Synchronizer metastability and the gate latch's setup and hold
-are not simulated, since Icarus ignores timing checks.
+``make signoff`` of commit 3e4a1ec ran the script on the final layout of
+runs/12_closure_run.rst (final.v, 7_final.odb, final_ss.spef and
+final_ff.spef), with the same 72 cells in the fan-in::
+
+    controller corner   period  functional   shift  capture requests stray  high (ps)  low (ps)  45% (ps) delay (ps)  result
+    cclk       ss       941.18       60/60 204/204    64/64       32     0      475.8     465.4     423.5       58.4  pass
+    pclk       ss      1280.00       60/60 204/204    64/64       32     0      645.4     634.6     576.0       56.2  pass
+    cclk       ff       941.18       60/60 204/204    64/64       32     0      471.8     469.4     423.5       34.3  pass
+    pclk       ff      1280.00       60/60 204/204    64/64       32     0      641.2     638.8     576.0       33.2  pass
+    OCC LAYOUT PASS
+
+Its fault case, in the same run, failed as it should, the first short pulse
+being ``pclk ss: FAIL: output high for 254.3 ps at 129514.7 ps, shorter
+than 576.0 ps``.
+
+Not simulated
+-------------
+
+Synchronizer metastability and the gate latch's setup and hold are not
+simulated, since Icarus ignores timing checks.

@@ -145,3 +145,43 @@ the reason.
      - 1,278 after the first pass
      - not measured, the run had not ended
      - 09_route_signoff.rst
+   * - grid candidates at the floorplan
+     - deb9e0e
+     - floorplan, drop estimate only
+     - not measured, no timing run
+     - not measured, no timing run
+     - not measured, no timing run
+     - not measured, no route
+     - not measured, no route
+     - not measured, floorplan only
+     - 10_grid_estimate.rst
+   * - closure run, global route
+     - 66b0f14
+     - grt
+     - +0.25 (worst of both, flow estimate)
+     - 0
+     - -0.10 (flow estimate)
+     - 0
+     - not measured at this stage, see the next row
+     - not measured, the stage reports no area (65,547 cells legalized)
+     - 12_closure_run.rst
+   * - closure run, first sign-off
+     - 7f7d1c0
+     - drt, eco, final, ``signoff run`` in full
+     - +14.7 (worst of both, sign-off)
+     - 0
+     - +5.5 (sign-off, every mode)
+     - 0
+     - 0 from the router and the ECO route; 0 judged deck markers
+     - 10,474 (65,556 cells)
+     - 12_closure_run.rst
+   * - closure run, final: ECO with slew repair, SIGNOFF PASS
+     - 3e4a1ec
+     - eco, final, ``signoff run`` in full
+     - +14.7 (worst of both, sign-off)
+     - 0
+     - +5.5 (sign-off, every mode)
+     - 0
+     - 0 from the ECO route; 0 judged deck markers
+     - 10,475 (65,558 cells)
+     - 12_closure_run.rst

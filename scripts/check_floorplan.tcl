@@ -32,16 +32,8 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# outline fixed at RTL freeze: die 141.912 x 142.020 um, core inset 2.16 um
-foreach {name box width height inset} [list die $die 141.912 142.020 0 core $core 137.592 137.700 2.16] {
-  if {[$box xMin] != round($inset * $dbu) || [$box yMin] != round($inset * $dbu) ||
-      [$box dx] != round($width * $dbu) || [$box dy] != round($height * $dbu)} {
-    fail [format "%s is %.3f x %.3f um at (%.3f, %.3f), not %.3f x %.3f um at (%.2f, %.2f)" $name \
-      [um [$box dx]] [um [$box dy]] [um [$box xMin]] [um [$box yMin]] $width $height $inset $inset]
-  }
-}
-
-# a fault for the check's own test: one register file turned, one port pin moved west
+# a fault for the check's own test: one register file turned, one port pin moved west, the
+# die narrowed by 1 um
 if {[info exists ::env(FLOORPLAN_FAULT)]} {
   set macro [$block findInst u_bank1.u_arm_ram.u_macro]
   $macro setPlacementStatus PLACED
@@ -50,6 +42,18 @@ if {[info exists ::env(FLOORPLAN_FAULT)]} {
   odb::dbBox_destroy [lindex [$pin getBoxes] 0]
   set middle [expr {[$die yMax] / 2}]
   odb::dbBox_create $pin [[$block getTech] findLayer M4] 0 $middle [expr {round(0.2 * $dbu)}] [expr {$middle + round(0.024 * $dbu)}]
+  set narrow [odb::Rect]
+  $narrow init [$die xMin] [$die yMin] [expr {[$die xMax] - $dbu}] [$die yMax]
+  $block setDieArea $narrow
+}
+
+# outline fixed at RTL freeze: die 141.912 x 142.020 um, core inset 2.16 um
+foreach {name box width height inset} [list die [$block getDieArea] 141.912 142.020 0 core $core 137.592 137.700 2.16] {
+  if {[$box xMin] != round($inset * $dbu) || [$box yMin] != round($inset * $dbu) ||
+      [$box dx] != round($width * $dbu) || [$box dy] != round($height * $dbu)} {
+    fail [format "%s is %.3f x %.3f um at (%.3f, %.3f), not %.3f x %.3f um at (%.2f, %.2f)" $name \
+      [um [$box dx]] [um [$box dy]] [um [$box xMin]] [um [$box yMin]] $width $height $inset $inset]
+  }
 }
 
 # register files: slots, orientation, south edge, keep-outs

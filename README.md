@@ -13,78 +13,80 @@ at-speed capture modes.
 
 ![Routed niwot_toc: register files in the south band, port pins on the north edge, test pins on the west edge, signal wires on M2 to M7](runs/route.png)
 
-The picture is layout A of runs/09_route_signoff.rst, the detailed route
-as the router left it, drawn by flow/final.tcl without the supply wiring
-and reduced to 600 pixels with ImageMagick.
+The picture is the final layout of runs/12_closure_run.rst (commit
+3e4a1ec), drawn by flow/final.tcl without the supply wiring and reduced to
+600 pixels with ImageMagick. The wide vertical bars are the M9 straps,
+which are the block's supply pins.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commits given
-there; runs/index.rst lists every run. The full sign-off run (`signoff run`,
-every mode at SS, TT and FF) has run on one routed layout, layout A of
-runs/09 (commit 3a89492, the detailed route without the ECO stage). Its
-verdict is SIGNOFF FAIL, so nothing below is signed off.
+The design is signed off: `make signoff` of commit 3e4a1ec gave
+**SIGNOFF PASS** (signoff 1.6d, 28 checks passed, 6 not applicable), and
+the hand-off views, the project's own checks and their fault cases passed in
+the same run (runs/12_closure_run.rst). The stages ran by make on committed
+scripts from an empty build folder, the ECO stage and the stages after it
+twice, as that record describes. Release 1.0 is built from that commit
+(doc/release_1.0.rst).
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, cclk 1.0625 GHz and pclk 781.25 MHz | slack >= 0 | +3.6 ps in func and capture, +356.3 ps in shift (sign-off, extracted, worst of both clocks) | runs/09 layout A (3a89492) |
-| Hold at SS, TT and FF | slack >= 0 | +15.4 ps SS, +4.4 ps TT, **-5.5 ps FF** in all three modes, 8 endpoints (sign-off) | runs/09 layout A (3a89492) |
-| Clock insertion at SS, late derate | <= 350 ps | 321.8 ps cclk, 333.0 ps pclk on the routed layout (scripts/clock_report.tcl) | runs/09 layout A (3a89492) |
-| Clock skew per domain | <= 80 ps | 49.8 ps cclk, 77.2 ps pclk at SS on the routed layout | runs/09 layout A (3a89492) |
-| SLVT share of cells | <= 28% | 12.28% of 55,179 cells | runs/09 layout A (3a89492) |
-| Starting utilization | 53% | 53.45% at floorplan, 63.67% in the final layout | runs/09 layout A (3a89492) |
-| Outline | aspect <= 1.2 | die 141.912 x 142.020 um (20,154 um2), core 137.592 x 137.700 um | runs/09 (3a89492) |
-| Size | about 50,000 placed cells | 50,160 placed, 55,179 in the final layout | runs/02, runs/09 |
-| Update rate, spread traffic | >= 4.0 per cclk cycle | 4.00 | bench `+test=capacity` (1678b1b), and sign-off bench on runs/09 |
-| Firing rate, four-port masks | >= 1.0 per pclk cycle | 1.00 | bench `+test=fire_rate` (1678b1b), and sign-off bench on runs/09 |
-| Completion to firing, no contention | <= 11 cclk cycles | 11 | bench `+test=latency` (1678b1b), and sign-off bench on runs/09 |
-| Coverage, lines and branches | >= 90% | 100% and 100% | `make test` (1678b1b), sign-off on runs/09 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make test` (1678b1b), sign-off on runs/09 |
-| Global route overflow | 0 | 0 | runs/09 (d716331) |
-| Detailed route violations | 0 | **81** Rect Only on M5, on 12 clock nets | runs/09 layout A (b90a196) |
-| DRC deck | no marker | **73** markers on 45 of 225 windows (M5.W.3, M6.W.3, M7.W.3, M5.AUX.3), all on clock wires of twice the minimum width | runs/09 layout A (3a89492) |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass | runs/09 layout A (3a89492) |
-| Slew at every pin | <= 0.32 ns | **2.15 ns** at 8 pins on the two tie cells' nets, every mode and corner; scan_clk port unbuffered | runs/09 layout A (3a89492) |
-| Static IR drop per rail | <= 3% | **4.78% VDD, 3.53% VSS**, worst at the register files | runs/09 layout A (3a89492) |
-| Power on the workload | none set | 86.9 mW, of which 62.8 mW the register files and 8.8 mW the clock | runs/09 layout A (3a89492) |
-| Controller simulations | exact pulse pairs, no pulse under 45% | pass on the final netlist | runs/09 layout A (3a89492) |
-| Scan flush of every chain, four-state reset | pass | pass on the final netlist | runs/09 layout A (3a89492) |
+Every figure below comes from that run unless its row names another.
+runs/index.rst lists every run, and runs/signoff.csv holds the figures
+that `signoff run --record` wrote.
+
+| Target (specification) | Limit | Measured | Signed off | Run |
+|---|---|---|---|---|
+| Setup at SS, TT, FF, func and capture | slack >= 0 | +14.7, +271.1, +375.6 ps | yes, sign-off | runs/12 (3e4a1ec) |
+| Setup at SS, TT, FF, shift | slack >= 0 | +296.3, +463.0, +557.2 ps | yes, sign-off | runs/12 (3e4a1ec) |
+| Hold at SS, TT, FF, every mode | slack >= 0 | +22.5, +13.0, +5.5 ps | yes, sign-off | runs/12 (3e4a1ec) |
+| Clock insertion at SS, late derate | <= 350 ps | 323.1 ps cclk, 332.3 ps pclk, 323.0 ps scan_clk (scripts/clock_report.tcl) | own check, passed | runs/12 (3e4a1ec) |
+| Clock skew per domain at SS | <= 80 ps | 52.0 ps cclk, **79.4 ps pclk**, 72.6 ps scan_clk (scripts/clock_report.tcl) | own check, passed | runs/12 (3e4a1ec) |
+| Port register skew | 5% of the period | 39.0 ps pclk at SS, against 64 ps | yes, sign-off | runs/12 (3e4a1ec) |
+| Clock pin slew at TT | <= 60 ps | 25.6 ps | yes, sign-off | runs/12 (3e4a1ec) |
+| Slew and capacitance at every pin | <= 0.32 ns, Liberty | worst 0.3154 ns at SS, 0 pins over | yes, sign-off | runs/12 (3e4a1ec) |
+| Static IR drop per rail | <= 3% | 2.75% VDD (19.2 mV), 1.93% VSS (13.5 mV), estimates (typical-only register files) | yes, sign-off | runs/12 (3e4a1ec) |
+| Router and DRC markers | none | 0 router, 0 judged deck markers (45 of 225 windows) | yes, sign-off | runs/12 (3e4a1ec) |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | yes, sign-off | runs/12 (3e4a1ec) |
+| SLVT share of cells | <= 28% | 10.36% of 65,558 cells (scripts/vt_share.tcl) | own check, passed | runs/12 (3e4a1ec) |
+| Starting utilization | 53% | 53.45% at floorplan, 67.57% in the final layout | own check, passed | runs/12 (3e4a1ec) |
+| Outline | die area <= 20,155 um2, aspect <= 1.2 | die 141.912 x 142.020 um (20,154 um2), core 137.592 x 137.700 um | yes, sign-off goal | runs/12 (3e4a1ec) |
+| Size | about 50,000 placed cells | 50,747 cells at placement, 65,558 in the final layout (46,010 without buffers and ties) | yes, sign-off size | runs/12 (3e4a1ec) |
+| Update rate, spread traffic | >= 4.0 per cclk cycle | 4.00 | yes, sign-off bench | runs/12 (3e4a1ec) |
+| Firing rate, four-port masks | >= 1.0 per pclk cycle | 1.00 | yes, sign-off bench | runs/12 (3e4a1ec) |
+| Completion to firing, no contention | <= 11 cclk cycles | 11 | yes, sign-off bench | runs/12 (3e4a1ec) |
+| Coverage, lines and branches | >= 90% | 100% and 100% | yes, sign-off | runs/12 (3e4a1ec) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | yes, sign-off | runs/12 (3e4a1ec) |
+| Power on the workload | none set | 87.1 mW, of which 62.8 mW the register files (an estimate) and 8.8 mW the clock | yes, sign-off | runs/12 (3e4a1ec) |
+| Controller simulation, RTL | exact pulse pairs, no pulse under 45% | pass (scripts/occ_sim, RTL with kit-cell models) | own check, passed | runs/12 (3e4a1ec) |
+| Controller simulation, laid-out controllers | exact pulse pairs, no pulse under 45% | pass at SS and FF, shortest pulse 465.4 ps cclk and 634.6 ps pclk (scripts/occ_layout, final netlist and SDF) | own check, passed | runs/12 (3e4a1ec) |
+| Scan flush of every chain | pass | pass, 8 chains on the final netlist (scripts/scan_flush) | own check, passed | runs/12 (3e4a1ec) |
+| Four-state reset | no unknown control output | pass on the RTL (scripts/four_state) | own check, passed | runs/12 (3e4a1ec) |
+| Hand-off views | written and read back | 13 views, VIEWS PASS (scripts/check_views) | own check, passed | runs/12 (3e4a1ec) |
 
 ## Status
 
-The RTL, the testbench, the reference model and the Murphi models are
-complete at full size, with `FIRE_QUEUE_DEPTH` 16. The flow runs from
-synthesis to GDS on the full design, and the full sign-off run has run on
-layout A of runs/09_route_signoff.rst (detailed route without the ECO
-stage, commit 3a89492): SIGNOFF FAIL, with 23 checks passed and these
-failed, each a row of signoff/pending:
+Closed: every check of the sign-off command passes on the final layout,
+and so do the project's own checks and their fault cases. The figures that
+rest on the register file's typical-only model (its power, the IR drop and
+the timing of paths that touch it) are estimates.
 
-- hold at FF: -5.5 ps in every mode, 8 endpoints;
-- electrical: 8 pins at 2.15 ns of slew on the nets of the design's two tie
-  cells, and the scan_clk port without a buffer;
-- routing and DRC: 81 Rect Only markers from the router, and 73 width and
-  bend markers from the DRC deck, all on clock wires that the tree's
-  non-default rule draws at twice the minimum width, which the kit
-  forbids;
-- IR drop: 4.78% on VDD and 3.53% on VSS against 3%, at the register files,
-  which draw 72% of the power through the macro grid.
+Open, and left as they are:
 
-The project's own checks all pass on layout A (insertion, skew, SLVT
-share, utilization, controller, four-state and scan-flush simulations,
-floorplan rules).
-
-The ECO stage (`make eco`, flow/eco.tcl) now narrows the clock wires to the
-layer's width, gives each tie load its own tie cell, buffers scan_clk and
-repairs hold on the routed parasitics. Its first run on this route stopped
-on a pin without an access point (DRT-1231), which the script now handles;
-a second run had not ended when these figures were written, so the ECO
-stage has no sign-off figure yet (runs/09). The IR
-drop needs more straps and vias over the register files at the floorplan
-stage, which means a new run from the floorplan; it has not been made.
+- pclk skew is 79.4 ps at SS against its limit of 80 ps, so any change to
+  the tree or to the pclk registers needs the clock report again.
+- Hold is closed by about 13,300 hold buffers, most of them on SI hops
+  between the register tree and the trees behind the storage clock gates.
+  The chains are not ordered by clock branch.
+- flow/ and the scripts that the stages read were not given the style pass
+  or the folding of repeated steps that `duplicates` found (log figures in
+  grt, drt and eco, the layout picture in place and final), so that the
+  scripts stay those that made the figures above.
+- The single `make signoff` of the release commit from an empty build folder
+  was started after the figures above were recorded; doc/release_1.0.rst
+  says whether it ended.
 
 RTL freeze is declared at commit b534cb3, the last change to `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing
-test. The outline above is the one that the freeze fixes.
+test. The outline above is the one that the freeze fixes, and
+flow/floorplan.tcl takes it as fixed figures.
 
 ## Layout of the repository
 
@@ -95,9 +97,9 @@ test. The outline above is the one that the freeze fixes.
 | `models/` | Murphi models of the bank pipeline and the firing order (`make model`, outside CI) |
 | `constraints/` | SDC for the modes func, shift and capture, and the flow's own SDC |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan, clock tree, Vt share, controller, scan and four-state simulations) |
+| `scripts/` | the project's own checks (floorplan, clock tree, Vt share, controller, laid-out controller, scan and four-state simulations, hand-off views) and the grid's drop estimate |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the run table, a record of each run that decided something, and the sign-off figures (`runs/signoff.csv`, written by `signoff run --record`) |
 
 ## Tools
@@ -115,7 +117,9 @@ make, and the ASAP7 kit and platform under `$FLOW_HOME/platforms/asap7`.
 | `make test` | the test command: `signoff run signoff/niwot_toc.toml --only lock,design,bench,coverage,mutants` |
 | `make ci-flow` | synthesis, floorplan and global placement, with every mode's constraints checked |
 | `make place`, `make cts`, `make grt`, `make drt`, `make eco`, `make final` | the flow stage by stage, each from the checkpoint of the one before |
-| `make signoff` | every stage to GDS, then the full sign-off run, the project's own checks and their fault cases |
+| `make signoff` | every stage to GDS, the ECO stage included, then the full sign-off run, the hand-off views, the project's own checks and their fault cases |
+| `make views` | the hand-off views of the final layout in `build/flow/views`, checked by scripts/check_views |
+| `make ir-estimate` | the grid's static drop on the placed database, at the loads of sign-off's analysis |
 | `make own-checks`, `make check-faults` | the project's own checks on the final layout, and each of them on a bad input |
 | `make model` | the Murphi models |
 

@@ -25,8 +25,11 @@ The design is signed off: `make signoff` of commit 3e4a1ec gave
 the hand-off views, the project's own checks and their fault cases passed in
 the same run (runs/12_closure_run.rst). The stages ran by make on committed
 scripts from an empty build folder, the ECO stage and the stages after it
-twice, as that record describes. Release 1.0 is built from that commit
-(doc/release_1.0.rst).
+twice, as that record describes.
+
+**Release 1.0** is commit 43cc874, which adds its release notes
+(doc/release_1.0.rst) to the layout of 3e4a1ec; the commits between the two
+change only documents, run records and the floorplan check's fault case.
 
 Every figure below comes from that run unless its row names another.
 runs/index.rst lists every run, and runs/signoff.csv holds the figures

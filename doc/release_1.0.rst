@@ -82,5 +82,8 @@ Rebuild from an empty build folder
 The layout of record was built stage by stage by make on committed scripts,
 from an empty build folder, with the ECO stage and the stages after it run
 twice (runs/12_closure_run.rst). One uninterrupted ``make signoff`` of commit
-3e4a1ec in a fresh checkout with an empty build folder was started after
-that run; its result is given below when it has ended.
+3e4a1ec was then run in a fresh checkout with an empty build folder, at 12
+threads. Its sign-off run gave SIGNOFF PASS with the same figures as the
+layout of record (setup +14.666 ps, hold +5.535 ps, 87.119 mW, 358,940 um of
+wire), and its global and detailed routes matched step for step (overflow
+0, 19,733 markers after the first detailed-route pass, 0 at the end).

@@ -82,9 +82,9 @@ Open, and left as they are:
   or the folding of repeated steps that `duplicates` found (log figures in
   grt, drt and eco, the layout picture in place and final), so that the
   scripts stay those that made the figures above.
-- The single `make signoff` of the release commit from an empty build folder
-  was started after the figures above were recorded; doc/release_1.0.rst
-  says whether it ended.
+- One uninterrupted `make signoff` of 3e4a1ec in a fresh checkout with an
+  empty build folder gave SIGNOFF PASS with the same figures
+  (doc/release_1.0.rst).
 
 RTL freeze is declared at commit b534cb3, the last change to `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing

@@ -84,6 +84,6 @@ from an empty build folder, with the ECO stage and the stages after it run
 twice (runs/12_closure_run.rst). One uninterrupted ``make signoff`` of commit
 3e4a1ec was then run in a fresh checkout with an empty build folder, at 12
 threads. Its sign-off run gave SIGNOFF PASS with the same figures as the
-layout of record (setup +14.666 ps, hold +5.535 ps, 87.119 mW, 358,940 um of
-wire), and its global and detailed routes matched step for step (overflow
+layout of record (setup +14.666 ps, hold +5.535 ps, 87.119 mW, 358,938 um of
+wire, 65,558 cells, 2.75% drop), and its global and detailed routes matched step for step (overflow
 0, 19,733 markers after the first detailed-route pass, 0 at the end).

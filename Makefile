@@ -48,7 +48,7 @@ place: floorplan
 	$(call stage,place,flow/common.tcl flow/scan.tcl flow/place.tcl flow/timing.tcl $(SDC) $(FLOW_OUT)/2_floorplan.odb,$(FLOW_OUT)/3_place.odb,$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,flow/common.tcl flow/cts.tcl $(SDC) $(FLOW_OUT)/3_place.odb,$(FLOW_OUT)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/common.tcl flow/scan.tcl flow/cts.tcl $(SDC) $(FLOW_OUT)/3_place.odb,$(FLOW_OUT)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
 	$(call stage,grt,flow/common.tcl flow/grt.tcl $(SDC) $(FLOW_OUT)/4_cts.odb,$(FLOW_OUT)/5_grt.odb,$(OPENROAD) flow/grt.tcl)
@@ -110,6 +110,8 @@ own-checks: final
 	scripts/occ_layout || status=1; \
 	scripts/four_state || status=1; \
 	scripts/scan_flush || status=1; \
+	HOPS_STAGE=7_final $(OPENROAD) scripts/scan_hops.tcl > $(FLOW_OUT)/logs/scan_hops.log 2>&1 || status=1; \
+	grep -E '^7_final: ' $(FLOW_OUT)/logs/scan_hops.log; grep -q '^SCAN HOPS DONE' $(FLOW_OUT)/logs/scan_hops.log || status=1; \
 	FLOORPLAN=$(FLOW_OUT)/2_floorplan.odb PLACED=$(FLOW_OUT)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_OUT)/logs/check_floorplan.log 2>&1 || status=1; \
 	tail -1 $(FLOW_OUT)/logs/check_floorplan.log; \
 	exit $$status

@@ -805,12 +805,35 @@ Scan
 
 Every flop except the reset synchronizers and the clock controller flops is a
 scan flop. The synthesized DFFHQN flops are swapped for SDFH by an odb script
-in the place stage before global placement, and the chains are stitched from
-the placement. There are eight chains, none crossing a domain, divided between
-cclk and pclk in proportion to their scan flops. The synthesized netlist at
-the default depth has 10,011 scan flops on cclk and 4,848 on pclk, which gives
-five cclk chains of about 2,000 flops and three pclk chains of about 1,620
-flops, and a shift of about 20 us per pattern at 100 MHz.
+in the place stage before global placement. There are eight chains, none
+crossing a domain, divided between cclk and pclk in proportion to their scan
+flops. The synthesized netlist at the default depth has 10,011 scan flops on
+cclk and 4,848 on pclk, which gives five cclk chains of about 2,000 flops and
+three pclk chains of about 1,620 flops, and a shift of about 20 us per
+pattern at 100 MHz. The scan ports stay on the west edge.
+
+The chains are stitched twice. After global placement they are stitched by
+location, in bands of height, so that the early checks see a complete scan
+structure. Once the tree is built, the tree stage stitches them again along
+the tree. A walk of each domain's tree from the controller's clock mux takes,
+at each clock net, the flops on that net as one group and then each subtree
+below it, in falling order of the mean clock arrival of its flops. Flops on
+one leaf buffer therefore follow each other, visited nearest first, leaves
+follow each other along their branch, and the walk leaves a branch only once.
+The walk is cut into the domain's chains with the same counts and lengths as
+before. A hop between flops on one leaf buffer shares the whole clock path,
+so its hold check sees only the wire difference between the two clock pins,
+and at FF it needs no hold buffer. A hop from one leaf or branch to another
+runs, as far as the order allows, from the later clock to the earlier one,
+which adds to hold slack and takes from setup slack, of which shift at
+100 MHz has several nanoseconds. A branch is the register tree or the tree
+behind one storage clock gate.
+
+Stitched by location, 3,454 of the 14,859 hops lay on one leaf buffer, 5,615
+across leaves of one branch and 5,782 across branches. Stitched along the
+tree, 13,797 lie on one leaf, 926 across leaves of one branch and 128 across
+branches. The hold repair of the tree stage then needs no buffer on a hop on
+one leaf (run record 13, section Chain order).
 
 No chain ends on the first stage of a synchronizer. The FIFO entry clock
 gates take ``scan_en`` on their test enable, so ``scan_en`` must be low in
@@ -1012,8 +1035,11 @@ pitch of 5.4 um only one or two M5 straps of each rail would cross a RAM, so
 the RAM grid has its own M5 straps at 1.08 um. The M6 to M7 vias use a cut
 pitch of 0.34 by 0.08 um, which the V6 spacing rule needs.
 
+Timing
+======
+
 Port timing
-===========
+-----------
 
 Every ``p*_`` port has its budget in func and capture against the pclk edge
 at the block pin. Inputs arrive 640 ps after the edge, and outputs are
@@ -1032,6 +1058,64 @@ each output is driven straight from a flop at its pin and each input except
 through a few gates. A registered ready would see the receiver one cycle
 late and either repeat a firing or halve the firing rate. The input budget
 leaves about 600 ps for these gates and their fan-out to the 33 egress flops.
+
+Hold margins
+------------
+
+Hold is repaired at three stages, each on its own parasitics, and each
+stage's margin is the gap measured between its parasitics and a later,
+more exact view of the same endpoints. The gap is taken over the endpoints
+whose hold slack was under 30 ps at the earlier view, as the earlier slack
+less the later one, so that a positive gap is optimism of the earlier view.
+The flow prints it at the global route stage (placement to global route)
+and at the ECO stage (global route to extraction, and placement to
+extraction).
+
+.. table:: Hold margin per stage
+
+   ==========================  ======================  ==========  =====================================
+   Stage                       Parasitics              Margin      Gap it covers
+   ==========================  ======================  ==========  =====================================
+   Tree, twice                 placement               5 ps        placement to extraction
+   Global route, before route  placement               5 ps        placement to extraction
+   Global route, after route   global route            2 ps        global route to extraction
+   ECO                         extraction, new nets    2 ps        global route to extraction
+                               by the global route
+   ==========================  ======================  ==========  =====================================
+
+The hold uncertainty of 10 ps is in the constraints and is not part of a
+margin. The figures behind the margins were measured as follows.
+
+- Placement to global route: on the tree order of the chains, with the
+  tree stage repaired at 5 ps, 18,213 endpoints were under 30 ps on
+  placement parasitics. The global route's estimate was below the
+  placement estimate by 3.49 ps at the 99th percentile and by 15.78 ps at
+  most, and above it by 0.49 ps on mean. Four endpoints went under zero.
+- Global route to extraction: 1.4 ps at the worst endpoint on the layout of
+  release 1.0, once the clock rule kept the layer's width (run record
+  Closure run, section Hold, flow against sign-off).
+- Extraction to sign-off: none. The final stage and sign-off read the same
+  worst hold to 0.01 ps on release 1.0.
+
+The placement margin of 5 ps covers the placement to global route gap of
+99% of the endpoints and the global route to extraction gap together (3.49
++ 1.4 = 4.9 ps). The rest of the endpoints, whose estimate moves more from
+placement to global route, are repaired where the gap appears: on the global
+route's parasitics after the route, with the 2 ps that cover the global
+route to extraction gap, and on the extracted route in the ECO stage. The
+ECO's new and changed nets are estimated by the incremental global route
+until the final stage extracts them, so the ECO takes the global route's
+margin.
+
+Release 1.0 repaired hold with 15 ps at every stage before the ECO, sized
+for a gap of 10.3 ps from the global route to extraction that came from the
+clock rule's double width. At 15 ps the tree stage found 10,022 endpoints
+to repair; at 5 ps, with the chains still stitched by location, 3,041; and
+at 5 ps with the chains in tree order, 98 (run record 13).
+
+Every stage that estimates wire parasitics takes the clock wires at M5's
+resistance and capacitance, which the tree is built against, in place of
+the platform's clock value of 51 ohm/um.
 
 Verification
 ============

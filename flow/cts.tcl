@@ -1,14 +1,10 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
 
 load_design $out/3_place.odb constraints/flow.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# clock wires
-# The platform's clock RC is 51 ohm/um. The trunks and upper levels run on M5 and above, so the
-# tree is built against M5 instead.
-set_wire_rc -clock -layer M5
 
 # controller cells
 # Each controller is moved to its clock pin before the tree is built, so that the port drives
@@ -347,20 +343,45 @@ proc reaches_gate {net} {
 # register branch delayed
 # With the trunk's nets named to it, the builder does not balance the register tree against
 # the trees behind the storage clock gates. Where the gated registers arrive so much later
-# that the domain's skew passes 60 ps, a buffer stage is put between the root and the register
-# tree, one at a time, which leaves 20 ps of the skew limit to routing.
+# that the domain's skew passes its target, a buffer stage is put between the root and the
+# register tree, one at a time. The last stage is then sized, or taken out, for the least
+# skew, since a whole BUFx16f stage moves the register tree by about 20 ps. The routed pclk
+# tree of release 1.0 read 20 ps more skew than this stage, so pclk's target of 45 ps leaves
+# 25 ps to routing under the 70 ps that keep 10 ps of the 80 ps limit for the parent. cclk
+# keeps 60 ps, where its tree needs no stage: one adds about 20 ps to its insertion.
+set skew_target {cclk 60 pclk 45}
+proc domain_skew {domain} {
+  lassign [branch_arrivals $domain] plain gated
+  set plain [lsort -real $plain]
+  set gated [lsort -real $gated]
+  if {![llength $plain] || ![llength $gated]} {
+    return [list 0 0 0 0 0]
+  }
+  set skew [expr {max([lindex $plain end], [lindex $gated end]) - min([lindex $plain 0], [lindex $gated 0])}]
+  return [list $skew [lindex $plain 0] [lindex $plain end] [lindex $gated 0] [lindex $gated end]]
+}
+
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 foreach domain {cclk pclk} {
   set root [[$mux_net($domain) getFirstOutput] getInst]
   lassign [$root getLocation] root_x root_y
+  set last_stage ""
   for {set stage 0} {$stage < 4} {incr stage} {
-    lassign [branch_arrivals $domain] plain gated
-    set plain [lsort -real $plain]
-    set gated [lsort -real $gated]
-    if {![llength $plain] || ![llength $gated]} break
-    set skew [expr {max([lindex $plain end], [lindex $gated end]) - min([lindex $plain 0], [lindex $gated 0])}]
+    lassign [domain_skew $domain] skew plain_min plain_max gated_min gated_max
     puts [format "%s: plain %.1f to %.1f ps, gated %.1f to %.1f ps, skew %.1f ps" $domain \
-      [lindex $plain 0] [lindex $plain end] [lindex $gated 0] [lindex $gated end] $skew]
-    if {$skew <= 60 || [lindex $plain 0] >= [lindex $gated 0]} break
+      $plain_min $plain_max $gated_min $gated_max $skew]
+    if {$skew <= [dict get $skew_target $domain] || $plain_min >= $gated_min} break
     set register_pins {}
     foreach iterm [[[$root findITerm Y] getNet] getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
@@ -372,8 +393,36 @@ foreach domain {cclk pclk} {
     insert_buffer -load_pins [get_pins $register_pins] -buffer_cell BUFx16f_ASAP7_75t_SL \
       -location [list [expr {double($root_x) / $dbu + 2.0}] [expr {double($root_y) / $dbu}]] \
       -buffer_name ${domain}_register_delay -net_name ${domain}_register_delay
+    set load [sta::sta_to_db_pin [lindex [get_pins $register_pins] 0]]
+    set last_stage [[[$load getNet] getFirstOutput] getInst]
+    set skew_before $skew
     estimate_parasitics -placement
   }
+  if {$last_stage eq ""} continue
+
+  # the last stage sized for the least skew, or removed where that is less
+  set best_master ""
+  set best_skew $skew_before
+  foreach master {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
+    replace_cell [get_cells [$last_stage getName]] $master
+    estimate_parasitics -placement
+    set skew [lindex [domain_skew $domain] 0]
+    puts [format "%s: last register stage %s, skew %.1f ps" $domain $master $skew]
+    if {$skew < $best_skew} {
+      set best_master $master
+      set best_skew $skew
+    }
+  }
+  if {$best_master eq ""} {
+    puts "$domain: last register stage [$last_stage getName] removed"
+    remove_stage $last_stage
+  } else {
+    replace_cell [get_cells [$last_stage getName]] $best_master
+  }
+  estimate_parasitics -placement
+  lassign [domain_skew $domain] skew plain_min plain_max gated_min gated_max
+  puts [format "%s: plain %.1f to %.1f ps, gated %.1f to %.1f ps, skew %.1f ps" $domain \
+    $plain_min $plain_max $gated_min $gated_max $skew]
 }
 
 # controller flops
@@ -404,21 +453,47 @@ foreach domain {cclk pclk} {
   }
   puts [format "%s: controller flops at %.1f ps of a %.1f ps mean, %d buffers" $domain $arrival $target $links]
 }
+
+# chains in tree order
+# The chains stitched by location after global placement serve the early checks. With the
+# tree built they are stitched again along it (flow/scan.tcl), read with scan_en low like the
+# arrivals above.
+print_hold_buffer_classes "location order"
+order_chains_by_tree 8 [dict create cclk $mux_net(cclk) pclk $mux_net(pclk)] $out/reports/scan_chains_tree.txt
+estimate_parasitics -placement
+print_hold_buffer_classes "tree order"
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # repair at ss and ff
-# Hold is repaired here on placement parasitics, where each buffer is cheap, with a margin for the
-# 10 ps by which the routed hold fell short of the global route's estimate on layout A. The SI
-# hops between registers on different branches take about 10,000 buffers.
+# Hold is repaired here on placement parasitics, where each buffer is cheap, with the margin of
+# the specification's timing section (Hold margins).
+set hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+print_hold_buffer_classes "tree, first repair"
+set legal_before [dict create]
+foreach inst [$block getInsts] {
+  dict set legal_before $inst [$inst getLocation]
+}
 detailed_placement
+set moved 0
+set moved_far 0.0
+dict for {inst location} $legal_before {
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+  if {$distance > 0} {
+    incr moved
+    set moved_far [expr {max($moved_far, $distance)}]
+  }
+}
+puts [format "tree: legalization moved %d cells, the farthest %.2f um" $moved $moved_far]
 
-# Legalizing those buffers moves clock leaf buffers and sinks by up to 10 um, which left 439
-# endpoints under zero hold, so hold is repaired once more on the legal placement.
+# Legalizing those buffers moves clock leaf buffers and sinks, so hold is repaired once more on
+# the legal placement.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement
 global_connect
@@ -427,6 +502,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+print_hold_buffer_classes "tree, end"
+write_hold_slacks $out/reports/4_cts_hold.txt
 write_db $out/4_cts.odb
 
 # trial insertion and skew

@@ -26,6 +26,8 @@ puts "before the eco"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+hold_gap $out/reports/5_grt_hold.txt "global route to extraction"
+hold_gap $out/reports/5_grt_hold_placement.txt "placement to extraction"
 
 # cells as routed
 # Every routed cell is locked through legalization, so that only new and resized cells move.
@@ -55,7 +57,10 @@ global_route -start_incremental
 # global route's estimate kept under it.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# The hold margin is the global route's, since the nets that the repair changes are estimated
+# by the incremental global route until the final stage extracts them (specification, section
+# Hold margins).
+repair_timing -hold -hold_margin 2
 
 # new cells padded by a site on each side, so that they take no pin access from a
 # routed neighbour (DRT-1231)

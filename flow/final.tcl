@@ -1,12 +1,18 @@
 # picture of the routed layout
-# Drawn in a session of its own, since the supply wiring, which covers the cells and signal
-# wires in a batch picture, is dropped from that session before it is drawn.
+# Drawn in a session of its own, since the supply straps and the M9 supply pins, which cover
+# the cells and signal wires in a batch picture, are dropped from that session before it is drawn.
 if {[info exists ::env(FINAL_PICTURE)]} {
   read_db $::env(FLOW_OUT)/7_final.odb
   set block [ord::get_db_block]
   foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
   set ::env(QT_QPA_PLATFORM) offscreen

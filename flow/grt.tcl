@@ -16,12 +16,19 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # hold
-# Repaired on placement parasitics ahead of the route. On the global route's own parasitics every
-# buffer reroutes its nets, and 1,500 endpoints had not finished after 35 minutes; after the
-# route, the router does not know the new buffers' nets and legalization crashes in it.
+# Repaired on placement parasitics ahead of the route, with the tree stage's margin, and after
+# the route on the global route's parasitics where the route took an endpoint under the margin
+# of the specification's timing section (Hold margins). On the global route's parasitics every
+# buffer reroutes its nets, which is slow for many endpoints (1,500 had not finished after 35
+# minutes); after the route, placement parasitics are no use, since the router does not know the
+# new buffers' nets and legalization crashes in it.
+set placement_margin 5
+set route_margin 2
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin $placement_margin -max_buffer_percent 40
 detailed_placement
+estimate_parasitics -placement
+write_hold_slacks $out/reports/5_grt_hold_placement.txt
 
 # route
 pin_access
@@ -33,8 +40,10 @@ set route_log [utl::teeStringEnd]
 # The repair runs outside the incremental window, because repair_timing inside it stops with
 # GRT-0228. The window then covers legalization and routes every net that changed.
 estimate_parasitics -global_routing
+hold_gap $out/reports/5_grt_hold_placement.txt "placement to global route"
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $route_margin -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
@@ -66,4 +75,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+print_hold_buffer_classes "global route, end"
+write_hold_slacks $out/reports/5_grt_hold.txt
 write_db $out/5_grt.odb

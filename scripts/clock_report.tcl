@@ -54,7 +54,6 @@ if {$stage eq "7_final"} {
     read_spef -corner $corner $out/final_$corner.spef
   }
 } else {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 report_worst_slack -max

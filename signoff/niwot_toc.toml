@@ -103,4 +103,13 @@ reason = "selects the capture domain for a whole pattern and is set before test_
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop but the controllers' and the reset synchronizers' for a scan flop and stitches eight chains after global placement"
+reason = "the flow swaps every flop but the controllers' and the reset synchronizers' for a scan flop, stitches eight chains by location after global placement, and stitches them again in clock tree order once the tree is built"
+
+# goals of release 1.1, against release 1.0's figures (cell area 10,474.6 um2, 87.12 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 9900
+
+[[goal]]
+figure = "power_mw"
+max = 87.1

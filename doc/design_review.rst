@@ -8,6 +8,7 @@ severity, the fix now in the design and the test or run that covers it. Rows
 1 to 16 come from the review of the plan, and rows 17 to 21 from the review
 of later changes to the architecture. Rows 22 to 27 were found during
 implementation, by unit tests, by the testbench and by the Murphi models.
+Row 28 was found in the hold repair of release 1.0's layout.
 The runs named ``+test=`` are testbench runs (``make test``), the ``.m``
 files are the Murphi models (``make model``), and scripts/ holds the
 project's own checks. A row whose cover has not passed says so.
@@ -277,6 +278,25 @@ project's own checks. A row whose cover has not passed says so.
        FLUSH. A port reset loses every firing not transferred when it is
        asserted and every firing stamped until all cclk sides have left RUN.
      - ``models/fire_order.m``, ``+test=reset_port``
+   * - 28
+     - The chains are stitched by location after global placement, before
+       the tree exists. A flop on the register tree then shifts into a flop
+       behind a storage clock gate whose clock arrives up to 60 ps later, so
+       the SI hop misses hold at FF by up to that difference. Release 1.0
+       stitched 5,782 of its 14,859 hops across branches and closed hold
+       with about 13,255 buffers, most of them on those hops.
+     - moderate (area and power; no functional fault)
+     - The tree stage stitches every chain again along the built tree:
+       flops of one leaf buffer together, leaves along their branch, each
+       branch left once, and a crossing from the later clock to the
+       earlier. Chain counts, lengths, domains, the end rule and the scan
+       ports stay (specification, section Scan).
+     - Tree order trials (run record 13: 128 hops across branches, 171 hold
+       buffers at the tree stage against 11,175); scripts/scan_flush, which
+       traces and shifts every chain of the final netlist; sign-off's hold
+       in shift mode; scripts/scan_hops.tcl on the final layout (hold
+       buffers by hop class). Final layout: see the run record of release
+       1.1.
 
 Mutants caught late
 ===================

@@ -771,8 +771,13 @@ inputs. A tree trial on the first placement measures the insertion delay.
 
 Each tree is built in three parts below its root: the register tree, the
 tree of the storage clock gates, and one small tree behind each gate. The
-register tree is delayed by whole buffer stages at the root until the
-domain's skew is under 60 ps, which leaves 20 ps of the limit to routing.
+register tree is delayed by buffer stages at the root until the domain's
+skew meets its target at the tree stage, and the last stage is sized, or
+taken out, for the least skew. The target is 60 ps for cclk, whose tree
+needs no stage, since a stage adds about 20 ps to its insertion. For pclk it
+is 45 ps: the routed pclk tree of release 1.0 read 20 ps more skew than its
+tree stage, and pclk must stay at 70 ps or less when routed, so that 10 ps of
+the 80 ps limit remain for the parent.
 The controller's own flops run on the ungated PLL clock and reach the mean
 register arrival through a chain of buffers beside the controller. Their
 synchronizers take ``test_cap_req`` and ``scan_en`` from ports, and every

@@ -44,9 +44,14 @@ proc clock_domain {inst} {
   return ""
 }
 
-# a register whose D comes straight from a register of the other domain
+# a register whose D comes from a register of the other domain, through buffers and inverters
+# at most, since repair after placement puts buffers on such nets
 proc synchronizer_first_stage {inst domain} {
-  set driver [net_driver [[$inst findITerm D] getNet]]
+  set net [[$inst findITerm D] getNet]
+  set driver [net_driver $net]
+  while {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
   if {$driver eq "" || [[$driver getMaster] isBlock]} {
     return 0
   }

@@ -185,3 +185,15 @@ the reason.
      - 0 from the ECO route; 0 judged deck markers
      - 10,475 (65,558 cells)
      - 12_closure_run.rst
+   * - tree order trials: location order at 15 and 5 ps, tree order at 5 ps
+     - 21cbd3e (the tree order trial's cclk target differs, see its record)
+     - cts; grt of the tree order trial stopped in setup repair
+     - location 15 ps: -0.12; location 5 ps: +0.07; tree 5 ps: +0.01
+       (worst of both, flow estimate); tree, global route: -16.4 when
+       stopped
+     - -0.12, 0, 0 at the tree stage
+     - +14.55, +4.91, +5.03 (flow estimate)
+     - 0 (tree order trial's global route)
+     - not measured, no detailed route
+     - not measured; hold buffers 11,175, 3,484 and 171 at the tree stage
+     - 13_tree_order_trials.rst

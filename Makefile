@@ -51,7 +51,7 @@ cts: place
 	$(call stage,cts,flow/common.tcl flow/scan.tcl flow/cts.tcl $(SDC) $(FLOW_OUT)/3_place.odb,$(FLOW_OUT)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,grt,flow/common.tcl flow/grt.tcl $(SDC) $(FLOW_OUT)/4_cts.odb,$(FLOW_OUT)/5_grt.odb,$(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,flow/common.tcl flow/scan.tcl flow/grt.tcl $(SDC) $(FLOW_OUT)/4_cts.odb,$(FLOW_OUT)/5_grt.odb,$(OPENROAD) flow/grt.tcl)
 
 drt: grt
 	$(call stage,drt,flow/common.tcl flow/drt.tcl $(SDC) $(FLOW_OUT)/5_grt.odb,$(FLOW_OUT)/6_drt.odb,$(OPENROAD) flow/drt.tcl)

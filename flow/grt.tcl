@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
 
 set ::clock_tree_built 1
 load_design $out/4_cts.odb constraints/flow.sdc

@@ -291,12 +291,11 @@ project's own checks. A row whose cover has not passed says so.
        branch left once, and a crossing from the later clock to the
        earlier. Chain counts, lengths, domains, the end rule and the scan
        ports stay (specification, section Scan).
-     - Tree order trials (run record 13: 128 hops across branches, 171 hold
-       buffers at the tree stage against 11,175); scripts/scan_flush, which
-       traces and shifts every chain of the final netlist; sign-off's hold
-       in shift mode; scripts/scan_hops.tcl on the final layout (hold
-       buffers by hop class). Final layout: see the run record of release
-       1.1.
+     - Run record Tree order and hold margin trials (128 hops across
+       branches; 171 hold buffers at the tree stage against 11,175), and the
+       final layout of run record Release 1.1 run: scripts/scan_flush, which
+       traces and shifts every chain of the final netlist, sign-off's hold
+       in shift mode, and scripts/scan_hops.tcl (hold buffers by hop class)
 
 Mutants caught late
 ===================

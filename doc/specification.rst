@@ -836,9 +836,10 @@ behind one storage clock gate.
 
 Stitched by location, 3,454 of the 14,859 hops lay on one leaf buffer, 5,615
 across leaves of one branch and 5,782 across branches. Stitched along the
-tree, 13,797 lie on one leaf, 926 across leaves of one branch and 128 across
-branches. The hold repair of the tree stage then needs no buffer on a hop on
-one leaf (run record 13, section Chain order).
+tree, 13,798 lie on one leaf, 925 across leaves of one branch and 128 across
+branches, and the hold repair of the tree stage puts no buffer on a hop on
+one leaf (run records Tree order and hold margin trials, section Hop
+classes, and Release 1.1 run).
 
 No chain ends on the first stage of a synchronizer. The FIFO entry clock
 gates take ``scan_en`` on their test enable, so ``scan_en`` must be low in
@@ -1116,7 +1117,8 @@ Release 1.0 repaired hold with 15 ps at every stage before the ECO, sized
 for a gap of 10.3 ps from the global route to extraction that came from the
 clock rule's double width. At 15 ps the tree stage found 10,022 endpoints
 to repair; at 5 ps, with the chains still stitched by location, 3,041; and
-at 5 ps with the chains in tree order, 98 (run record 13).
+at 5 ps with the chains in tree order, 93 (run records Tree order and hold
+margin trials, and Release 1.1 run).
 
 Every stage that estimates wire parasitics takes the clock wires at M5's
 resistance and capacitance, which the tree is built against, in place of

@@ -197,3 +197,16 @@ the reason.
      - not measured, no detailed route
      - not measured; hold buffers 11,175, 3,484 and 171 at the tree stage
      - 13_tree_order_trials.rst
+   * - release 1.1 run, first attempts
+     - 21cbd3e, 808c436, 5a4d2ea
+     - synth (stopped: two open-item lists); cts (stopped: chain 7 ended on
+       a synchronizer's first stage); grt (failed at its end on a missing
+       procedure)
+     - +0.32 at global route (5a4d2ea, flow estimate)
+     - 0
+     - +1.82 at global route (5a4d2ea, flow estimate)
+     - 0
+     - not measured, no detailed route
+     - not measured; 126 hold buffers at global route
+     - 14_release_1.1_run.rst
+@@INDEX_ROW@@

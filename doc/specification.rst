@@ -874,10 +874,11 @@ to 16, the accepted value nearest to the target of about 50,000 placed cells.
 The queue still sustains one firing per pclk cycle at this depth (section
 Firing queue depth).
 
-Hold repair adds far more than the estimate above. The SI hops between
-registers on different branches of a tree need about 13,000 hold buffers at
-FF, so the final layout holds about 65,600 cells, of which sign-off's size
-check counts about 46,000 with buffers and tie cells left aside.
+Hold repair adds little once the chains follow the tree (section Scan): the
+final layout of release 1.1 holds 52,205 cells with 128 hold buffers, of
+which sign-off's size check counts 46,010 with buffers and tie cells left
+aside. Release 1.0, with its chains stitched by location, needed 13,255 hold
+buffers and held 65,558 cells.
 
 The locked limits give the design a planned size of 100,000 cells. That
 figure is a bound with room for synthesis settings, and the size check allows
@@ -1112,6 +1113,27 @@ route to extraction gap, and on the extracted route in the ECO stage. The
 ECO's new and changed nets are estimated by the incremental global route
 until the final stage extracts them, so the ECO takes the global route's
 margin.
+
+The layout of release 1.1 measured the gaps again, over the endpoints under
+30 ps at the earlier view
+(run record Release 1.1 run, section Hold gaps):
+
+.. table:: Hold gaps measured on release 1.1
+
+   ==============================  ===========  ===============  =========
+   Gap                             Most (ps)    99th pct. (ps)   Mean (ps)
+   ==============================  ===========  ===============  =========
+   Placement to global route       16.66        3.24             -0.59
+   Global route to extraction      11.05        4.55             +0.77
+   Placement to extraction         22.84        4.98             +0.18
+   ==============================  ===========  ===============  =========
+
+The placement margin of 5 ps covers the placement to extraction gap of 99%
+of the endpoints. The global route to extraction gap is larger per endpoint
+than release 1.0's worst-endpoint figure of 1.4 ps suggested: 4.55 ps at the
+99th percentile against the route margin of 2 ps. On release 1.1 it left one
+endpoint under zero before the ECO, which the ECO repaired with two buffers.
+A route margin of 5 ps would match the measured gap.
 
 Release 1.0 repaired hold with 15 ps at every stage before the ECO, sized
 for a gap of 10.3 ps from the global route to extraction that came from the

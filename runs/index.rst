@@ -209,4 +209,13 @@ the reason.
      - not measured, no detailed route
      - not measured; 126 hold buffers at global route
      - 14_release_1.1_run.rst
-@@INDEX_ROW@@
+   * - release 1.1 run: chains in tree order, SIGNOFF PASS
+     - ce8a57d
+     - every stage from an empty build folder, ``signoff run`` in full
+     - +20.3 (worst of both, sign-off)
+     - 0
+     - +2.0 (sign-off, every mode)
+     - 0
+     - 0 from the router and the ECO route; 0 judged deck markers
+     - 9,502 (52,205 cells)
+     - 14_release_1.1_run.rst

@@ -2,16 +2,16 @@ name,figure,value
 niwot_toc,bench_fire_latency,11
 niwot_toc,bench_fire_rate,1
 niwot_toc,bench_update_rate,4
-niwot_toc,cell_area_um2,10474.6
+niwot_toc,cell_area_um2,9502.34
 niwot_toc,core_area_um2,18946.4
 niwot_toc,die_area_um2,20154.3
 niwot_toc,excepted_endpoints,9726
 niwot_toc,exceptions,16
-niwot_toc,hold_slack_ns,0.005535
+niwot_toc,hold_slack_ns,0.002015
 niwot_toc,max_delays_ns,5.941
 niwot_toc,period_ns,0.94118
-niwot_toc,power_mw,87.1185
-niwot_toc,setup_slack_ns,0.014666
+niwot_toc,power_mw,86.7887
+niwot_toc,setup_slack_ns,0.020324
 niwot_toc,synth_cells,48985
 niwot_toc,timed_endpoints,91740
-niwot_toc,wire_length_um,358938
+niwot_toc,wire_length_um,336391

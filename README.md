@@ -21,11 +21,10 @@ M9 supply pins and reduced to 600 pixels with ImageMagick.
 
 | Release | Commit | Layout built by | Verdict |
 |---|---|---|---|
-| 1.1 | @@RELEASE_COMMIT@@ | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | @@VERDICT_SHORT@@ |
+| 1.1 | the commit that adds doc/release_1.1.rst | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
 | 1.0 | 43cc874 | `make signoff` of 3e4a1ec (runs/12_closure_run.rst) | SIGNOFF PASS |
 
-Release 1.1 is commit @@RELEASE_COMMIT@@, with its release notes in
-doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
+Release 1.1 is the commit that adds its release notes, doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
 with the scan chains stitched along the clock tree and hold margins taken
 from measurement, and takes back the area and power of about 13,000 hold
 buffers. The commits from ce8a57d to the release change only documents and
@@ -40,19 +39,74 @@ power are also goals of the sign-off configuration (signoff/niwot_toc.toml).
 
 | Figure | Release 1.0 (3e4a1ec) | Goal | Release 1.1 (ce8a57d) | Met |
 |---|---|---|---|---|
-@@TARGETS@@
+| Hold buffers in the final layout (by name; all BUFx2_ASAP7_75t_R) | 13,255 | at most 3,000 | 128 (0 on one leaf, 1 on one branch, 4 across branches, 123 functional; scripts/scan_hops.tcl) | yes |
+| Cells in the final layout | 65,558 | at most 56,000 | 52,205 (scripts/vt_share.tcl) | yes |
+| Standard-cell area | 10,474.6 um2 | at most 9,900 um2 | 9,502.3 um2 | yes, sign-off goal |
+| Power on the workload | 87.12 mW: register files 62.8, clock 8.8, sequential and combinational 15.5 together | lower | 86.79 mW: register files 62.79, clock 8.78, sequential 12.90, combinational 2.32 | yes, sign-off goal |
+| pclk skew at SS, routed | 79.4 ps | at most 70 ps | 58.1 ps (scripts/clock_report.tcl) | yes |
 
 ## Targets and results
 
-@@RESULTS_INTRO@@
+Release 1.1 is signed off: `make signoff` of commit ce8a57d in a fresh
+checkout with an empty build folder gave **SIGNOFF PASS** (signoff 1.6d, 28
+checks passed, 6 not applicable). The hand-off views, the project's own checks and every fault case passed in the same `make signoff`. Every figure below comes
+from that run (runs/14_release_1.1_run.rst) unless its row names another.
+runs/index.rst lists every run, and runs/signoff.csv holds the figures that
+`signoff run --record` wrote.
 
 | Target (specification) | Limit | Measured | Signed off | Run |
 |---|---|---|---|---|
-@@RESULTS@@
+| Setup at SS, TT, FF, func and capture | slack >= 0 | +20.3, +272.4, +369.5 ps | yes, sign-off | runs/14 (ce8a57d) |
+| Setup at SS, TT, FF, shift | slack >= 0 | +289.9, +459.2, +554.4 ps | yes, sign-off | runs/14 (ce8a57d) |
+| Hold at SS, TT, FF, every mode | slack >= 0 | +25.5, +11.9, +2.0 ps | yes, sign-off | runs/14 (ce8a57d) |
+| Clock insertion at SS, late derate | <= 350 ps | 321.8 ps cclk, 332.3 ps pclk, 321.2 ps scan_clk (scripts/clock_report.tcl) | own check, passed | runs/14 (ce8a57d) |
+| Clock skew per domain at SS | <= 80 ps | 50.4 ps cclk, 58.1 ps pclk, 50.4 ps scan_clk (scripts/clock_report.tcl) | own check, passed | runs/14 (ce8a57d) |
+| Port register skew | 5% of the period | 20.9 ps pclk at SS, against 64 ps | yes, sign-off | runs/14 (ce8a57d) |
+| Clock pin slew at TT | <= 60 ps | 25.2 ps | yes, sign-off | runs/14 (ce8a57d) |
+| Slew and capacitance at every pin | <= 0.32 ns, Liberty | worst 0.3171 ns at SS, 0 pins over | yes, sign-off | runs/14 (ce8a57d) |
+| Static IR drop per rail | <= 3% | 2.73% VDD (19.1 mV), 1.92% VSS (13.5 mV), estimates (typical-only register files) | yes, sign-off | runs/14 (ce8a57d) |
+| Router and DRC markers | none | 0 router, 0 judged deck markers (45 of 225 windows) | yes, sign-off | runs/14 (ce8a57d) |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | yes, sign-off | runs/14 (ce8a57d) |
+| SLVT share of cells | <= 28% | 12.98% of 52,205 cells (scripts/vt_share.tcl) | own check, passed | runs/14 (ce8a57d) |
+| Starting utilization | 53% | 53.45% at floorplan, 62.44% in the final layout | own check, passed | runs/14 (ce8a57d) |
+| Outline | die area <= 20,155 um2, aspect <= 1.2 | die 141.912 x 142.020 um (20,154 um2), core 137.592 x 137.700 um | yes, sign-off goal | runs/14 (ce8a57d) |
+| Size | about 50,000 placed cells | 50,747 cells at placement, 52,205 in the final layout (46,010 without buffers and ties) | yes, sign-off size | runs/14 (ce8a57d) |
+| Update rate, spread traffic | >= 4.0 per cclk cycle | 4.00 | yes, sign-off bench | runs/14 (ce8a57d) |
+| Firing rate, four-port masks | >= 1.0 per pclk cycle | 1.00 | yes, sign-off bench | runs/14 (ce8a57d) |
+| Completion to firing, no contention | <= 11 cclk cycles | 11 | yes, sign-off bench | runs/14 (ce8a57d) |
+| Coverage, lines and branches | >= 90% | 100% and 100% | yes, sign-off | runs/14 (ce8a57d) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | yes, sign-off | runs/14 (ce8a57d) |
+| Power on the workload | none set by the specification | 86.8 mW, of which 62.8 mW the register files (an estimate) and 8.8 mW the clock | yes, sign-off | runs/14 (ce8a57d) |
+| Controller simulation, RTL | exact pulse pairs, no pulse under 45% | pass (scripts/occ_sim, RTL with kit-cell models) | own check, passed | runs/14 (ce8a57d) |
+| Controller simulation, laid-out controllers | exact pulse pairs, no pulse under 45% | pass at SS and FF, shortest pulse 465.4 ps cclk and 634.6 ps pclk (scripts/occ_layout, final netlist and SDF) | own check, passed | runs/14 (ce8a57d) |
+| Scan flush of every chain | pass | pass, 8 chains traced and shifted on the final netlist (scripts/scan_flush) | own check, passed | runs/14 (ce8a57d) |
+| Four-state reset | no unknown control output | pass on the RTL (scripts/four_state) | own check, passed | runs/14 (ce8a57d) |
+| Hand-off views | written and read back | 13 views, VIEWS PASS (scripts/check_views) | own check, passed | runs/14 (ce8a57d) |
 
 ## Status
 
-@@STATUS@@
+Closed: every check of the sign-off command passes on the layout of
+release 1.1, and every target of the release is met. So do the hand-off views, the project's own checks and their fault cases, in the same `make signoff`. The
+figures that rest on the register file's typical-only model (its power, the
+IR drop and the timing of paths that touch it) are estimates.
+
+Open, and left as they are:
+
+- The hold margin after the global route (2 ps) is below the gap measured
+  on this layout from the global route to extraction (4.55 ps at the 99th
+  percentile). The ECO closed the one endpoint left under zero; hold at FF
+  is +2.0 ps (Niwot-TOC specification, section Hold margins).
+- 123 of the 128 hold buffers are on functional paths, most at the first
+  stages of synchronizers, and were not examined one by one.
+- The detailed route took 1 hour 57 minutes and the ECO's route of four
+  nets about an hour; the cause was not examined.
+- flow/ was not given the style pass or the folding of repeated steps that
+  `duplicates` found (log figures in grt, drt and eco, the layout picture in
+  place and final), so that the scripts stay those that made the figures
+  above.
+- Three earlier runs of this work were stopped before the run of record,
+  each for a flow fault that a later commit fixed
+  (runs/14_release_1.1_run.rst).
 
 RTL freeze is declared at commit b534cb3, the last change to `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing

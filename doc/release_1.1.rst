@@ -5,9 +5,8 @@ Niwot-TOC release 1.1
 Release 1.1 lays out the ``niwot_toc`` block of release 1.0 again, with the
 same RTL (frozen at commit b534cb3), outline, constraints and testbench, and
 takes back the area and power of the hold buffers. The layout is built by
-the flow of commit ce8a57d. The release commit is the first that holds these
-notes, and the README names it; the commits between the two change only
-documents and run records, so
+the flow of commit ce8a57d. The release commit is a63449f; the commits between
+the two change only documents and run records, so
 ``make signoff`` of the release commit builds the same layout. Release 1.0
 stays commit 43cc874 and is rebuilt by checking out that commit and running
 ``make signoff`` in an empty build folder.

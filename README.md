@@ -21,14 +21,14 @@ M9 supply pins and reduced to 600 pixels with ImageMagick.
 
 | Release | Commit | Layout built by | Verdict |
 |---|---|---|---|
-| 1.1 | the commit that adds doc/release_1.1.rst | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
+| 1.1 | a63449f | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
 | 1.0 | 43cc874 | `make signoff` of 3e4a1ec (runs/12_closure_run.rst) | SIGNOFF PASS |
 
-Release 1.1 is the commit that adds its release notes, doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
+Release 1.1 is commit a63449f, with its release notes in doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
 with the scan chains stitched along the clock tree and hold margins taken
 from measurement, and takes back the area and power of about 13,000 hold
-buffers. The commits from ce8a57d to the release change only documents and
-run records. Release 1.0 is rebuilt by checking out its commit, 43cc874, and
+buffers. The commits from ce8a57d to a63449f, and this README's naming of the
+release after it, change only documents and run records. Release 1.0 is rebuilt by checking out its commit, 43cc874, and
 running `make signoff` in an empty build folder; its notes are
 doc/release_1.0.rst.
 

@@ -8,7 +8,10 @@ severity, the fix now in the design and the test or run that covers it. Rows
 1 to 16 come from the review of the plan, and rows 17 to 21 from the review
 of later changes to the architecture. Rows 22 to 27 were found during
 implementation, by unit tests, by the testbench and by the Murphi models.
-Row 28 was found in the hold repair of release 1.0's layout.
+Row 28 was found in the hold repair of release 1.0's layout. Row 29 is the
+fault that release 1.2's register read and clear fixes, and rows 30 to 36
+came from the review of the plan of that change, a netlist ECO on the
+layout of release 1.1.
 The runs named ``+test=`` are testbench runs (``make test``), the ``.m``
 files are the Murphi models (``make model``), and scripts/ holds the
 project's own checks. A row whose cover has not passed says so.
@@ -296,6 +299,87 @@ project's own checks. A row whose cover has not passed says so.
        final layout of run record Release 1.1 run: scripts/scan_flush, which
        traces and shifts every chain of the final netlist, sign-off's hold
        in shift mode, and scripts/scan_hops.tcl (hold buffers by hop class)
+   * - 29
+     - Software reads ``reserved_dropped`` (value 12) and clears it with a
+       register write of 0. Two reserved records dropped on port 2 between
+       the read and the write, and one in the write's own cycle, are lost:
+       the write wins over the drops of its cycle, and nothing counts the
+       ones before it.
+     - serious
+     - Register read and clear (sub-opcode 4 on port 0): the response carries
+       the count before the request's cycle, and the register is loaded with
+       the drop events of that cycle, so every event is counted once
+       (Niwot-TOC interface, section Register read and clear and drop
+       counts).
+     - ``+test=errors`` on the patched RTL, judged by conservation of the
+       count; run record Release 1.2 ECO run
+   * - 30
+     - The ECO copies the fan-in cones of the changed registers. Adding
+       sub-opcode 4 to port 0's ``to_block`` changes ``cfg_valid`` and the
+       FIFO pop, so the cones of ``request_data``, ``request_address`` and the
+       read pointer run back through port 0's 16-entry FIFO read mux, and
+       the copy duplicates about 35 bits of it (about 700 cells, against a
+       goal of 400).
+     - serious
+     - The patch is made at the points of change: every net of the
+       resynthesized netlist that the 1.1 layout already has is taken from
+       it, a register input whose gate only changes an input is rewired, and
+       only the remaining gates are copied (scripts/eco_patch.py, proved
+       equal by ABC).
+     - ``[frozen]`` figures and the goal ``cells_added`` of the ECO's sign-off
+       configuration; run record Release 1.2 ECO run
+   * - 31
+     - Hold repair with a margin on every endpoint buffers unchanged paths,
+       since 1.1 signs off hold at +2.0 ps at FF. ``LOCKED`` holds a cell's
+       place but not its size or the buffering of its nets: release 1.1's own
+       ECO locked every cell and still buffered an unchanged endpoint.
+     - serious
+     - ``dont_touch`` on every unchanged cell and net while the resizer runs,
+       so the margin reaches only paths through a changed net.
+     - Goals ``cells_added``, ``cells_moved`` and ``nets_rerouted``; run record
+       Release 1.2 ECO run
+   * - 32
+     - The ECO routes and fills without extraction. On 1.1 the hold gap from
+       global route to extraction reached 11 ps at worst, so a patched path
+       can go under zero after the route.
+     - serious
+     - The ECO stage extracts the routed database and times it at SS and FF;
+       a path under zero is repaired and routed again before fill.
+     - Sign-off slack at FF of the ECO's configuration; run record Release
+       1.2 ECO run
+   * - 33
+     - ``config_dropped`` meets at most 3 drop events in a cycle (port 0
+       drops no configuration record), and a port 0 record dropped just
+       before the read and clear lands in the request's own cycle. A rule of
+       0 to 4 events, or a test that expects that drop in the response, is
+       wrong.
+     - moderate
+     - The interface states 0 to 3 and 0 to 4 and the port 0 case; the
+       testbench judges by conservation of the count over a sweep of send
+       offsets.
+     - ``+test=errors`` on the patched RTL
+   * - 34
+     - The patched testbench reads the locked 1.1 cases, where sub-opcode 4
+       on port 0 is a reserved record, so bench, gate simulations and mutants
+       all run the old cases.
+     - serious
+     - The patched copy has its own case folder, written by the patched
+       model, and its ``design.json`` gives every run ``+cases=`` that folder.
+     - The ECO configuration's bench in ``make test`` and CI
+   * - 35
+     - The start database is filled, so no site is free for a new cell.
+     - moderate
+     - The ECO stage removes the fillers first and fills again at the end.
+     - The ECO stage and sign-off's placement check
+   * - 36
+     - A flop added by the ECO fails ``[frozen]`` clock_tree and changes the
+       chain lengths.
+     - moderate
+     - No register is added: a read and clear sets both the read and the
+       write flag of the request, the code that neither uses. A netlist
+       patch that needs a new register stops (scripts/eco_patch.py).
+     - ``[frozen]`` clock_tree; scripts/scan_flush and scripts/scan_hops.tcl
+       on the ECO netlist
 
 Mutants caught late
 ===================

@@ -9,6 +9,28 @@ sends 32-bit firing records with valid and ready. Configuration arrives
 in-band on port 0, and register responses return on the firing stream of
 port 0.
 
+Changes in release 1.2
+======================
+
+Release 1.2 adds one record, register read and clear (configuration
+sub-opcode 4 on port 0). Every other rule is as in release 1.1. The places
+that change are marked *Release 1.2* below, each with the rule of release
+1.1 beside it:
+
+* Sub-opcode 4 on port 0 is a register read and clear, and no longer a
+  reserved record (table Configuration sub-opcodes).
+* On ports 1 to 3 an opcode 4 record with sub-opcode 4 counts in
+  ``config_dropped`` only (section Registers).
+* ``reserved_dropped`` no longer counts sub-opcode 4 (section Registers).
+* The rule for a read and clear against the drop events of its cycle
+  (section Register read and clear and drop counts), and against a port
+  reset (section Resets).
+
+Release 1.1 had no way to read and clear a drop count without loss: software
+read ``config_dropped`` or ``reserved_dropped`` and then cleared it with a
+register write of 0, and every drop event between the read and the write,
+and in the write's own cycle, was lost without trace.
+
 Ports
 =====
 
@@ -130,7 +152,7 @@ Bits     Field               Use
    1       Success increment   Operand added to the success count
    2       Failure increment   Operand added to the failure count
    3       Arm                 Threshold from the operand, port mask from [51:48]
-   4       Configuration       By sub-opcode on port 0, dropped and counted in ``config_dropped`` on ports 1 to 3
+   4       Configuration       By sub-opcode on port 0; dropped on ports 1 to 3 (see Registers)
    5 to 7  Reserved            Dropped and counted in ``reserved_dropped``
    ======  ==================  ==============================================================
 
@@ -160,7 +182,15 @@ Bits     Field               Use
      - Register write
      - block
      - Register ``ID[3:0]`` loaded with operand[23:0] if writable
-   * - 4 to 15
+   * - 4
+     - Register read and clear (*Release 1.2*)
+     - block
+     - Response with register ``ID[3:0]`` on the firing stream of port 0, as
+       a register read. For addresses 0 and 1 the register is loaded in the
+       same cycle with the number of its drop events of that cycle. For
+       addresses 2 to 15 it is a register read. Release 1.1: reserved, as 5
+       to 15
+   * - 5 to 15
      - Reserved
      - none
      - Dropped and counted in ``reserved_dropped``, on ports 1 to 3 also in
@@ -225,8 +255,8 @@ of its records applied in order.
 Registers
 =========
 
-The registers are in cclk and are reached by register read and register write
-records on port 0.
+The registers are in cclk and are reached by register read, register write
+and register read and clear records on port 0.
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +270,16 @@ records on port 0.
    * - 0
      - ``config_dropped``
      - 24
-     - read, write
+     - read, write, read and clear
      - Opcode 4 records seen on ports 1 to 3, saturating at 0xFFFFFF.
        Cleared by ``cclk_rst_n``
    * - 1
      - ``reserved_dropped``
      - 24
-     - read, write
-     - Records with opcode 5 to 7, or opcode 4 with sub-opcode 4 to 15, on
-       any port, saturating at 0xFFFFFF. Cleared by ``cclk_rst_n``
+     - read, write, read and clear
+     - Records with opcode 5 to 7, or opcode 4 with sub-opcode 5 to 15, on
+       any port, saturating at 0xFFFFFF. Cleared by ``cclk_rst_n``.
+       *Release 1.2*; release 1.1 also counted sub-opcode 4
    * - 2 to 5
      - ``no_credit_dropped`` for ports 0 to 3
      - 8
@@ -265,9 +296,11 @@ records on port 0.
      - read
      - 0
 
-On ports 1 to 3 an opcode 4 record with sub-opcode 4 to 15 counts in both
-``config_dropped`` and ``reserved_dropped``. Writes to addresses 2 to 15 are
-ignored. A register read returns the value zero-extended to 24 bits. When
+On ports 1 to 3 an opcode 4 record with sub-opcode 5 to 15 counts in both
+``config_dropped`` and ``reserved_dropped``, and one with sub-opcode 4 in
+``config_dropped`` only (*Release 1.2*; in release 1.1 sub-opcode 4 counted
+in both, as 5 to 15). Writes to addresses 2 to 15 are ignored, and a read and
+clear of them clears nothing. A register read returns the value zero-extended to 24 bits. When
 several drop events of one register fall in one cclk cycle, each is counted,
 and a register can advance by up to 4 in a cycle.
 
@@ -348,8 +381,8 @@ counter write at or above the threshold of an armed event fires at once, so
 an increment taken after it does not fire. A disarm taken before a crossing
 prevents the firing, and a disarm taken after it has no further effect.
 
-Register read and write records wait at the head of the port 0 FIFO until
-the staging buffers of port 0 are empty. The earlier records of port 0 have
+Register read, register write and register read and clear records wait at
+the head of the port 0 FIFO until the staging buffers of port 0 are empty. The earlier records of port 0 have
 then been issued to the banks, but their updates and firings may still be in
 the pipeline.
 
@@ -357,7 +390,9 @@ Register reads and firings
 --------------------------
 
 A response appears on the firing stream of port 0 between two firings, at a
-position chosen by the block. Responses come in the order of their reads. For
+position chosen by the block. Responses come in the order of their reads; a
+read and clear is a read here, and its response has the register response
+format. For
 a read of ``sequence`` that returns V, the firings stamped before the read
 (the last of them with number V - 1) come ahead of the response on port 0.
 Firings with numbers V and later may come before or after it. A response
@@ -369,7 +404,36 @@ Register writes and drop counts
 
 When a write to ``config_dropped`` or ``reserved_dropped`` meets drop events
 of the same register in one cclk cycle, the write takes effect and the drops
-of that cycle are not counted.
+of that cycle are not counted. This rule is unchanged in release 1.2. Use a
+read and clear to clear a drop count without loss.
+
+Register read and clear and drop counts
+---------------------------------------
+
+*Release 1.2*; release 1.1 had no such record. A read and clear of
+``config_dropped`` or ``reserved_dropped`` takes effect in one cclk cycle,
+the request's cycle:
+
+* Its response carries the value of the register before that cycle.
+* In that cycle the register is loaded with the number of its drop events
+  of that cycle, and not with 0: 0 to 3 for ``config_dropped``, whose events
+  come from ports 1 to 3 only, and 0 to 4 for ``reserved_dropped``.
+
+Every drop event is therefore counted exactly once. Since the last
+``cclk_rst_n`` or register write of a register, the sum of the values of all
+its read and clear responses and its present value equals the number of its
+drop events, up to saturation and as long as no response is lost to a port
+reset. A saturated register returns 0xFFFFFF, and its count above that value
+is lost.
+
+A drop event reaches the register two cclk cycles after the dropped record
+leaves the head of its FIFO. A port 0 record dropped directly ahead of a
+read and clear, with the read and clear taken from the head in the next
+cycle, lands in the request's own cycle: it is not in the response and
+stays in the register after the clear. When the read and clear waits at
+the head (for the staging buffers or for an earlier response), the drop
+lands before the request's cycle and is in its response. The drops of
+ports 1 to 3 are asynchronous to port 0, and either case can meet them.
 
 Different counters in one bank
 ------------------------------
@@ -411,6 +475,11 @@ Resets
 A port reset loses every firing and response that has not been transferred
 at the pins when ``pclk_rst_n`` is asserted, and every one stamped until the
 cclk sides of all four firing queues are running again, for all ports alike.
+A read and clear whose response is lost in this way has still cleared its
+register, and the counts that the response carried are lost (*Release
+1.2*). A read and clear that is still in the ingress FIFO when
+``pclk_rst_n`` is asserted is lost with the FIFO and clears nothing. The
+pins do not tell the two cases apart.
 A crossing in this time still clears the armed bit and takes its sequence
 number, so its firing is lost and all ports see the same gap.
 
@@ -521,5 +590,6 @@ faster than its period to keep the backlog standing.
    ``+test=reset_port``    ``pclk_rst_n`` alone, the same cases, and once with the cclk tree stopped
    ``+test=reset_both``    Both resets together from a random start state, at the minimum length
    ``+test=errors``        Configuration on ports 1 to 3, reserved opcodes, no-credit drops, register
-                           read and write, firing queue back-pressure
+                           read and write, firing queue back-pressure; in release 1.2 also register
+                           read and clear against 0 to 4 drop events of its cycle
    ======================  ===========================================================================

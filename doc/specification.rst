@@ -48,7 +48,7 @@ A record takes the following path:
      - Pin registers, credits, ingress FIFO, four two-entry staging buffers
    * - Configuration
      - ``toc_config`` (``u_config``)
-     - Block registers, register read and write
+     - Block registers, register read, write and read and clear
    * - Increment crossbar
      - ``toc_crossbar`` (``u_crossbar``)
      - Bank arbitration, same-counter merge, RAM read address
@@ -155,8 +155,17 @@ per counter.
 
 Idle records are discarded at the pop. Records with a reserved opcode or
 sub-opcode, and configuration records on ports 1 to 3, are dropped and
-counted. Block-level configuration records wait at the FIFO head of port 0
-until its four staging buffers are empty, and then go to ``toc_config``.
+counted. Block-level configuration records (register read, register write
+and, from release 1.2, register read and clear) wait at the FIFO head of port
+0 until its four staging buffers are empty, and then go to ``toc_config``.
+
+``toc_config`` registers the request as a valid bit, a read flag, a write
+flag, the address and the data. A register read sets the read flag and a
+register write the write flag. A read and clear sets both, the code that
+neither a read nor a write uses, so release 1.2 adds no register. Its
+response is formed as for a read. In the request's cycle the drop count
+that it names is loaded with the count of its drop events of that cycle, in
+place of the sum with them.
 
 The credit rule of the ports is given in the Niwot-TOC interface, section
 Credits. The pclk side keeps it with a count of the credits that the sender
@@ -1240,3 +1249,19 @@ The models forced the following rules, which are stated in the sections named.
   length).
 * A queue cclk side returns to RUN only after at least one cclk cycle in
   FLUSH while the sequencer was dropping (section Flush handshake).
+
+Decisions of release 1.2
+========================
+
+* Register read and clear (configuration sub-opcode 4 on port 0) answers
+  like a register read and reloads ``config_dropped`` or
+  ``reserved_dropped`` with the drop events of its own cycle. In release 1.1
+  software could only read a count and then write 0 to it, and every drop
+  event between the read and the write, and in the write's own cycle, was
+  lost without trace (Niwot-TOC interface, section Register writes and drop
+  counts). The write keeps its rule. The read and clear is the way to clear
+  a count without loss (Niwot-TOC interface, section Register read and clear
+  and drop counts).
+* The change is made as a netlist ECO on the layout of release 1.1, with the
+  read and write flags' unused code in place of a new register, so that the
+  clock tree and the scan chains stay those of release 1.1.

@@ -36,7 +36,7 @@ grep -q 'pin p2_rx_valid .* outside quarter 2' $(FLOW_OUT)/logs/floorplan_fault.
 grep -q 'die is 140.912 x 142.020 um' $(FLOW_OUT)/logs/floorplan_fault.log
 endef
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-final eco-views eco-own-checks eco-check-faults eco-signoff eco-test synth floorplan place cts grt drt eco final ir-estimate views model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
+.PHONY: signoff-base eco-source eco-synth eco-patch eco-route eco-final eco-views eco-own-checks eco-check-faults eco-signoff synth floorplan place cts grt drt eco final ir-estimate views model test ci-flow ci-early ci-floorplan signoff own-checks check-faults check-floorplan check-floorplan-fault
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL),$(FLOW_OUT)/1_synth.v,yosys -c flow/synth.tcl)
@@ -130,14 +130,18 @@ check-faults: final
 	grep -q '^OCC LAYOUT FAIL$$' $(FLOW_OUT)/logs/occ_layout_fault.log
 	grep -m1 -E '^(cclk|pclk) (ss|ff): FAIL: output high for [0-9.]+ ps at [0-9.]+ ps, shorter than' $(FLOW_OUT)/logs/occ_layout_fault.log
 
-# release 1.1's layout and its checks, then the read and clear ECO on it and the ECO's checks
+# Release 1.1's layout and its checks, and beside them the read and clear ECO on that layout
+# and the ECO's checks. The two share only the 1.1 layout, so they run side by side; each runs
+# all of its checks even when one fails.
 signoff: final
+	$(MAKE) --no-print-directory -j2 signoff-base eco-signoff
+
+signoff-base: final
 	@status=0; \
 	signoff run signoff/niwot_toc.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 eco-signoff: eco-final
@@ -181,7 +185,7 @@ endef
 
 # synthesis of the patched RTL, by the frozen synthesis script
 eco-synth: eco-source
-	$(call eco_stage,eco_synth,flow/synth.tcl $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)),$(ECO_DIR)/1_synth.v,cd $(ECO_SRC) && TMPDIR=/tmp FLOW_OUT=$(abspath $(ECO_DIR)) yosys -c $(abspath flow/synth.tcl))
+	$(call eco_stage,eco_synth,flow/synth.tcl $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)),$(ECO_DIR)/1_synth.v,(cd $(ECO_SRC) && TMPDIR=/tmp FLOW_OUT=$(abspath $(ECO_DIR)) yosys -c $(abspath flow/synth.tcl)))
 
 # the netlist patch of the 1.1 layout
 eco-patch: eco-synth final

@@ -114,26 +114,38 @@ proc changed_nets {} {
 }
 
 # placement of the new cells
-# Each new cell starts at the mean of the cells that it connects to, and the legalizer moves
-# only the new cells, since every start cell is locked.
-foreach inst $new_cells {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 20} continue
-    foreach other [$net getITerms] {
-      set peer [$other getInst]
-      if {$peer ne $inst && [dict exists $start_cells [$peer getName]]} {
-        lassign [$peer getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# Each new cell starts at the mean of the cells that it connects to, start cells first and then
+# new cells already given a place, and the legalizer moves only the new cells, since every start
+# cell is locked.
+set located {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $new_cells {
+    if {[dict exists $located [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 20} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} continue
+        if {[dict exists $start_cells [$peer getName]] || [dict exists $located [$peer getName]]} {
+          lassign [$peer getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
     }
+    if {[llength $xs]} {
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      dict set located [$inst getName] 1
+    }
   }
-  if {[llength $xs]} {
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+foreach inst $new_cells {
+  if {![dict exists $located [$inst getName]]} {
+    error "eco: [$inst getName] connects to no placed cell"
   }
   $inst setPlacementStatus PLACED
 }
@@ -195,14 +207,57 @@ proc hold_changed {value} {
   }
 }
 
+# The hold repair places its buffers ahead of the registers that a changed net reaches, which
+# dont_touch on those registers would forbid; it only inserts buffers, so no start cell is sized.
+proc endpoints_free {value} {
+  set block [ord::get_db_block]
+  foreach net [changed_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        [$iterm getInst] setDoNotTouch [expr {!$value}]
+      }
+    }
+  }
+}
+
+# setup and hold slack of every register input that a changed net reaches
+proc changed_endpoints {file} {
+  set names {}
+  foreach net [changed_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        dict set names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  set handle [open $file w]
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {![dict exists $names $name]} continue
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts $handle "$name $setup $hold"
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  close $handle
+  puts "changed endpoints: [dict size $names], worst setup $worst_setup, worst hold $worst_hold"
+  return [list $worst_setup $worst_hold]
+}
+
 global_route -end_incremental -congestion_report_file $eco/reports/8_eco_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -format full -digits 1 > $eco/reports/8_eco_setup_before.txt
+report_checks -path_delay min -format full -digits 1 > $eco/reports/8_eco_hold_before.txt
+changed_endpoints $eco/reports/8_eco_endpoints_before.txt
 
 hold_changed 1
-repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_gate_cloning
+endpoints_free 1
 repair_timing -hold -hold_margin 4.55 -allow_setup_violations
 hold_changed 0
 global_route -start_incremental
@@ -211,43 +266,100 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+changed_endpoints $eco/reports/8_eco_endpoints_repaired.txt
 
-# wires of the changed nets
-# A net keeps its old wires through the incremental global route, so the wires of each net
-# whose pins changed are removed to have the detailed router build them again.
-set rerouted [changed_nets]
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set clock_nets {}
-foreach net $rerouted {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [$net getName]
-  }
-}
-puts "eco: [llength $rerouted] nets to route, clock nets among them: [llength $clock_nets] $clock_nets"
-set report [open $eco/reports/8_eco_nets.txt w]
-foreach net $rerouted {
-  puts $report [$net getName]
-}
-close $report
 write_db $eco/8_eco_placed.odb
 if {[info exists ::env(ECO_PLACE_ONLY)]} {
   exit
 }
 
-# route
-# Every net with wires keeps them, and the router builds only the nets without (its
-# incremental mode), though its first passes still visit the whole die.
+# wires of the changed nets
+# A net keeps its old wires through the incremental global route, so the wires of each net
+# whose pins changed are removed to have the detailed router build them again. Every other net
+# keeps its wires, and the router builds only the nets without (its incremental mode), though
+# its first passes still visit the whole die.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set started [clock seconds]
-detailed_route \
-  -output_drc $eco/reports/8_eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
-puts "eco route: [expr {[clock seconds] - $started}] s"
+set rerouted {}
+proc route_changed {eco round} {
+  global rerouted
+  set nets {}
+  foreach net [changed_nets] {
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend nets $net
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  puts "eco route $round: [llength $nets] nets"
+  set started [clock seconds]
+  detailed_route \
+    -output_drc $eco/reports/8_eco_drc_$round.rpt \
+    -droute_end_iter 20 \
+    -verbose 1
+  puts "eco route $round: [expr {[clock seconds] - $started}] s"
+}
+
+# parasitics of the routed database and the slack of every endpoint at SS and FF
+proc extract_and_time {eco round} {
+  write_db $eco/8_eco_route_$round.odb
+  exec env ECO_EXTRACT=$eco/8_eco_route_$round.odb openroad -exit -no_init [info script] > $eco/reports/8_eco_extract_$round.log 2>@1
+  read_spef -corner ss $eco/8_eco_route_$round.spef
+  read_spef -corner ff $eco/8_eco_route_$round.spef
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts "eco timing $round: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
+  changed_endpoints $eco/reports/8_eco_endpoints_route_$round.txt
+  report_checks -path_delay min -format full -digits 1 > $eco/reports/8_eco_hold_route_$round.txt
+  return [list $setup $hold]
+}
+
+route_changed $eco 1
+lassign [extract_and_time $eco 1] setup hold
+
+# repair of what the extracted route leaves under zero, and a second route
+# An endpoint outside the changed logic that a rerouted neighbour pushed under zero is freed
+# for the repair and listed.
+if {$setup < 0 || $hold < 0} {
+  global_route -start_incremental
+  hold_changed 1
+  endpoints_free 1
+  set freed {}
+  foreach pin [sta::endpoints] {
+    if {[get_property $pin slack_min] < 0 || [get_property $pin slack_max] < 0} {
+      set name [get_full_name $pin]
+      lappend freed $name
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        [$iterm getInst] setDoNotTouch 0
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+    }
+  }
+  puts "eco: endpoints under zero after the route: [llength $freed] $freed"
+  repair_timing -setup -setup_margin 0 -skip_gate_cloning
+  repair_timing -hold -hold_margin 4.55 -allow_setup_violations
+  hold_changed 0
+  place_new
+  global_route -end_incremental
+  route_changed $eco 2
+  lassign [extract_and_time $eco 2] setup hold
+}
+puts "eco: [dict size $rerouted] nets rerouted"
+set clock_nets {}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
+  }
+}
+puts "eco: clock nets among them: [llength $clock_nets] $clock_nets"
+set report [open $eco/reports/8_eco_nets.txt w]
+puts $report [join [dict keys $rerouted] \n]
+close $report
 check_antennas -report_file $eco/reports/8_eco_antennas.txt
 
 # cells added, removed and resized against the start

@@ -24,6 +24,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import zlib
 
 import numpy as np
 
@@ -242,10 +243,17 @@ def seed_source(seed):
             for density in (1 / 8, 7 / 8, 1 / 32):
                 bits = rng.random((quarter, 64)) < density
                 words.append(np.packbits(bits, axis=1, bitorder="little").view(np.uint64).ravel())
+            # bit 0 of the word is the counterexample, and the other bits flip each of its
+            # values with a chance of 1/64, which reaches the conditions next to it
             extra = rng.integers(0, 2**63, WORDS - RANDOM_WORDS, dtype=np.uint64) * 2
-            for index, example in enumerate(COUNTEREXAMPLES[-(WORDS - RANDOM_WORDS):]):
+            first = max(0, len(COUNTEREXAMPLES) - (WORDS - RANDOM_WORDS))
+            for index, example in enumerate(COUNTEREXAMPLES[first:], first):
                 if key in example:
-                    extra[index] = np.uint64(0xFFFFFFFFFFFFFFFF) if example[key] else np.uint64(0)
+                    own = np.random.default_rng(zlib.crc32(repr((index, key)).encode()))
+                    flips = np.packbits(own.random(64) < 1 / 64, bitorder="little").view(np.uint64)[0]
+                    flips &= np.uint64(0xFFFFFFFFFFFFFFFE)
+                    value = np.uint64(0xFFFFFFFFFFFFFFFF) if example[key] else np.uint64(0)
+                    extra[index - first] = value ^ flips
             words.append(extra)
             cache[key] = np.concatenate(words)
         return cache[key]
@@ -422,6 +430,10 @@ def make_patch(start, new, locations, log, alias):
             return name
         inst, pin = new.driver[net]
         master, pins = new.insts[inst]
+        if new.cells[master][1][pin] == "A":
+            # a buffer of the new netlist is left to the repair
+            made[net] = realize(pins["A"], near)
+            return made[net]
         conns = []
         for p in new.cells[master][0]:
             conns.append((p, realize(pins[p], near)))
@@ -460,6 +472,91 @@ def make_patch(start, new, locations, log, alias):
                 connects.append((gate, p, target))
         return gate
 
+    def cost(net, counted):
+        """cells that realize() would add for net, each counted once"""
+        if net in counted or net in made:
+            return 0
+        array = new_value[net]
+        if any(n not in modified for n in by_function.get(key_of(array), [])):
+            return 0
+        counted.add(net)
+        if any(n not in modified for n in by_function.get(key_of(~array), [])):
+            return 1
+        inst, pin = new.driver[net]
+        master, pins = new.insts[inst]
+        if new.cells[master][1][pin] == "A":
+            return cost(pins["A"], counted)
+        return 1 + sum(cost(pins[p], counted) for p in new.cells[master][0])
+
+    def cone(net, limit=600):
+        seen, stack = [], [net]
+        while stack and len(seen) < limit:
+            n = stack.pop()
+            if n in seen or n not in new.driver or n.startswith("1'"):
+                continue
+            seen.append(n)
+            inst, _ = new.driver[n]
+            if not new.is_cut(inst):
+                master, pins = new.insts[inst]
+                stack.extend(pins[p] for p in new.cells[master][0])
+        return seen
+
+    inverted_nets = {}
+
+    def inverted(net, near):
+        if net not in inverted_nets:
+            counter[0] += 1
+            name = f"eco_n{counter[0]}"
+            cells.append((f"eco_g{counter[0]}", "INVx1_ASAP7_75t_R", [("A", net), ("Y", name)]))
+            inverted_nets[net] = name
+        return inverted_nets[net]
+
+    def around_old(start_net, net, near):
+        """The new function as the start's function at the sink combined with one or two nets
+        of the new cone (an AND or OR with an enable, or a select between the old value and
+        a new one), where that costs fewer cells than a copy of the cone."""
+        if start_net not in start_value or start_net in modified or start_net not in start.driver:
+            return None
+        new_array, old_array = new_value[net], start_value[start_net]
+        changes = new_array ^ old_array
+        nets = cone(net)
+        best = (cost(net, set()), None)
+        selects = []
+        for candidate in nets:
+            for invert in (False, True):
+                value = ~new_value[candidate] if invert else new_value[candidate]
+                extra = cost(candidate, set()) + invert + 1
+                if np.array_equal(old_array & value, new_array):
+                    best = min(best, (extra, ("AND", candidate, invert, None)), key=lambda b: b[0])
+                elif np.array_equal(old_array | value, new_array):
+                    best = min(best, (extra, ("OR", candidate, invert, None)), key=lambda b: b[0])
+                elif not np.any(changes & ~value):
+                    selects.append((candidate, invert, value))
+        for select, invert, value in selects[:8]:
+            for other in nets:
+                if not np.any((new_value[other] ^ new_array) & value):
+                    extra = cost(select, set()) + cost(other, set()) + 2
+                    best = min(best, (extra, ("MUX", select, invert, other)), key=lambda b: b[0])
+        if best[1] is None:
+            return None
+        form, select, invert, other = best[1]
+        used.add(start_net)
+        control = realize(select, near)
+        counter[0] += 1
+        index = counter[0]
+        name = f"eco_n{index}"
+        if form == "MUX":
+            data = realize(other, near)
+            selected, held = (inverted(control, near), control) if invert else (control, inverted(control, near))
+            cells.append((f"eco_g{index}", "AO22x1_ASAP7_75t_R",
+                          [("A1", selected), ("A2", data), ("B1", held), ("B2", start_net), ("Y", name)]))
+        else:
+            if invert:
+                control = inverted(control, near)
+            master = "AND2x2_ASAP7_75t_R" if form == "AND" else "OR2x2_ASAP7_75t_R"
+            cells.append((f"eco_g{index}", master, [("A", start_net), ("B", control), ("Y", name)]))
+        return name
+
     changed_sinks = 0
     for inst, pin, net in sinks:
         if inst is None:
@@ -475,7 +572,7 @@ def make_patch(start, new, locations, log, alias):
         if reused:
             log.append(f"sink {inst}/{pin}: {reused} rewired")
             continue
-        target = realize(net, location(inst))
+        target = around_old(start_net, net, location(inst)) or realize(net, location(inst))
         connects.append((inst, pin, target))
         log.append(f"sink {inst}/{pin}: {start_net} -> {target}")
 
@@ -644,7 +741,7 @@ def prove(start, patched_insts, new, alias, folder):
     folder.mkdir(parents=True, exist_ok=True)
     write_blif(folder / "patched.blif", patched, {}, [a for a, _ in pairs], names, rows_cache)
     write_blif(folder / "new.blif", new, alias, [b for _, b in pairs], names, rows_cache)
-    result = subprocess.run(["yosys-abc", "-c", f"cec {folder / 'patched.blif'} {folder / 'new.blif'}"],
+    result = subprocess.run(["yosys-abc", "-c", f"cec -T 900 -C 1000000 {folder / 'patched.blif'} {folder / 'new.blif'}"],
                             capture_output=True, text=True, timeout=1800)
     text = result.stdout + result.stderr
     (folder / "cec.log").write_text(text)
@@ -660,7 +757,31 @@ def prove(start, patched_insts, new, alias, folder):
     if len(example) != len(names):
         raise SystemExit(f"eco_patch: ABC's counterexample gives {len(example)} of {len(names)} inputs, see {folder / 'cec.log'}")
     failed = re.search(r"Verification failed for at least \d+ outputs:\s*(\S+)", text)
-    return example, (pairs[int(failed.group(1)[1:])] if failed else None)
+    if not failed:
+        raise SystemExit(f"eco_patch: ABC's cec named no failing output, see {folder / 'cec.log'}")
+    pair = pairs[int(failed.group(1)[1:])]
+    # Only the cut points that the failing input depends on keep the counterexample's values;
+    # the others stay random, so that the inputs beside it that the same condition changes
+    # show too.
+    support = set()
+    for netlist, names_of, net in ((patched, {}, pair[0]), (new, alias, pair[1])):
+        seen, stack = set(), [net]
+        while stack:
+            n = stack.pop()
+            if n in seen:
+                continue
+            seen.add(n)
+            if n in netlist.inputs:
+                support.add(("port", n))
+            if n not in netlist.driver:
+                continue
+            inst, pin = netlist.driver[n]
+            if netlist.is_cut(inst):
+                support.add(cut_key(netlist, names_of, inst, pin)[0])
+                continue
+            master, pins = netlist.insts[inst]
+            stack.extend(pins[p] for p in netlist.cells[master][0])
+    return {key: value for key, value in example.items() if key in support}, pair
 
 
 def main():

@@ -189,7 +189,7 @@ eco-synth: eco-source
 
 # the netlist patch of the 1.1 layout
 eco-patch: eco-synth final
-	$(call eco_stage,eco_patch,scripts/eco_patch.py $(ECO_DIR)/1_synth.v $(FLOW_OUT)/final.v,$(ECO_DIR)/patch.tcl,python3 scripts/eco_patch.py --start $(FLOW_OUT)/final.v --new $(ECO_DIR)/1_synth.v --lib $(ECO_DIR)/lib --def $(FLOW_OUT)/final.def --out $(ECO_DIR)/patch.tcl --log $(ECO_DIR)/reports/patch.log --work $(ECO_DIR)/patch_work)
+	$(call eco_stage,eco_patch,scripts/eco_patch.py signoff/niwot_toc_read_clear.toml $(ECO_DIR)/1_synth.v $(FLOW_OUT)/final.v,$(ECO_DIR)/patch.tcl,python3 scripts/eco_patch.py --start $(FLOW_OUT)/final.v --new $(ECO_DIR)/1_synth.v --lib $(ECO_DIR)/lib --def $(FLOW_OUT)/final.def --out $(ECO_DIR)/patch.tcl --log $(ECO_DIR)/reports/patch.log --work $(ECO_DIR)/patch_work --frozen signoff/niwot_toc_read_clear.toml)
 	@grep -E '^(round|registers|new netlist|sinks|added|removed|ECO PATCH)' $(ECO_DIR)/logs/eco_patch.log | cut -c1-200
 
 # patch, placement, repair of the changed logic and route, on the 1.1 final database

@@ -100,17 +100,29 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-proc changed_nets {} {
+proc changed_nets {{since ""}} {
   global start_pins
+  if {$since eq ""} {
+    set since $start_pins
+  }
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    if {![dict exists $since $name] || [dict get $since $name] ne [net_pins $net]} {
       lappend changed $net
     }
   }
   return $changed
+}
+proc all_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
 }
 
 # placement of the new cells
@@ -149,36 +161,30 @@ foreach inst $new_cells {
   }
   $inst setPlacementStatus PLACED
 }
-proc lock_start {} {
-  global start_cells
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+# Every cell that has its place (the start's, and after a route the ECO's own) is locked while
+# the legalizer runs, so that only new cells move; each new cell is padded by a site on each side,
+# so that it takes no pin access from a routed neighbour (DRT-1231).
+set placed_cells $start_cells
+proc place_new {} {
+  global placed_cells
+  set block [ord::get_db_block]
+  set names {}
+  set status {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed_cells [$inst getName]]} {
+      lappend names [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set status [$inst getName] PLACED
       $inst setPlacementStatus LOCKED
     }
   }
-}
-proc unlock_start {} {
-  global start_cells
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 2]
-    }
+  if {[llength $names]} {
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
   }
-}
-# new cells padded by a site on each side, so that they take no pin access from a routed
-# neighbour (DRT-1231)
-proc place_new {} {
-  global start_cells
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  lock_start
-  set_placement_padding -instances [get_cells $names] -left 1 -right 1
   detailed_placement
-  unlock_start
+  dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+  }
 }
 place_new
 puts "eco: [llength $new_cells] cells added, [llength [changed_nets]] nets changed"
@@ -280,10 +286,10 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
 # its first passes still visit the whole die.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set rerouted {}
-proc route_changed {eco round} {
+proc route_changed {eco round since} {
   global rerouted
   set nets {}
-  foreach net [changed_nets] {
+  foreach net [changed_nets $since] {
     dict set rerouted [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -315,7 +321,11 @@ proc extract_and_time {eco round} {
   return [list $setup $hold]
 }
 
-route_changed $eco 1
+route_changed $eco 1 $start_pins
+set routed_pins [all_pins]
+foreach inst [$block getInsts] {
+  dict set placed_cells [$inst getName] 1
+}
 lassign [extract_and_time $eco 1] setup hold
 
 # repair of what the extracted route leaves under zero, and a second route
@@ -345,7 +355,7 @@ if {$setup < 0 || $hold < 0} {
   hold_changed 0
   place_new
   global_route -end_incremental
-  route_changed $eco 2
+  route_changed $eco 2 $routed_pins
   lassign [extract_and_time $eco 2] setup hold
 }
 puts "eco: [dict size $rerouted] nets rerouted"

@@ -24,6 +24,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import tomllib
 import zlib
 
 import numpy as np
@@ -793,6 +794,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--log")
     parser.add_argument("--work", default="eco_patch_work", help="folder for the proof's files")
+    parser.add_argument("--frozen", help="sign-off configuration whose [frozen] except must list the removed cells")
     parser.add_argument("--fault", action="store_true",
                         help="drop the patch's last rewired pin, which the check must reject")
     args = parser.parse_args()
@@ -834,6 +836,13 @@ def main():
     if args.out:
         write_patch(args.out, cells, connects, removed,
                     f"{len(cells)} cells added, {len(connects)} pins moved, {len(removed)} cells removed")
+    if args.frozen:
+        with open(args.frozen, "rb") as handle:
+            listed = set(tomllib.load(handle).get("frozen", {}).get("except", []))
+        if listed != set(removed):
+            print(f"ECO PATCH FAIL: [frozen] except of {args.frozen} lists {len(listed)} cells, the patch removes "
+                  f"{len(removed)}; not listed: {sorted(set(removed) - listed)[:5]}, listed but kept: {sorted(listed - set(removed))[:5]}")
+            return 1
     print(f"ECO PATCH PASS: {len(cells)} cells added, {len(connects)} pins moved, {len(removed)} cells removed")
     return 0
 

@@ -115,8 +115,172 @@ reason = "the flow swaps every flop but the controllers' and the reset synchroni
 [frozen]
 start = "$flow/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "release 1.2 changes the logic of port 0's configuration decode and of the two drop counts by a netlist patch; every other cell keeps its place, the clock tree and the chains are release 1.1's"
+# the start cells that the netlist patch removes (build/eco_read_clear/patch.tcl, eco_remove),
+# which `make eco-patch` compares with this list
+except = [
+  "_59991_",
+  "_59992_",
+  "_59993_",
+  "_59994_",
+  "_59995_",
+  "_59996_",
+  "_59997_",
+  "_59999_",
+  "_60000_",
+  "_60004_",
+  "_60005_",
+  "_60006_",
+  "_60007_",
+  "_60009_",
+  "_60010_",
+  "_60015_",
+  "_60016_",
+  "_60017_",
+  "_60018_",
+  "_60021_",
+  "_60022_",
+  "_60023_",
+  "_60026_",
+  "_60027_",
+  "_60028_",
+  "_60029_",
+  "_60030_",
+  "_60031_",
+  "_60038_",
+  "_60040_",
+  "_60041_",
+  "_60045_",
+  "_60046_",
+  "_60047_",
+  "_60051_",
+  "_60052_",
+  "_60053_",
+  "_60058_",
+  "_60059_",
+  "_60060_",
+  "_60064_",
+  "_60065_",
+  "_60066_",
+  "_60067_",
+  "_60071_",
+  "_60072_",
+  "_60073_",
+  "_60077_",
+  "_60078_",
+  "_60079_",
+  "_60083_",
+  "_60084_",
+  "_60085_",
+  "_60089_",
+  "_60090_",
+  "_60091_",
+  "_60095_",
+  "_60096_",
+  "_60097_",
+  "_60101_",
+  "_60102_",
+  "_60103_",
+  "_60107_",
+  "_60108_",
+  "_60109_",
+  "_60113_",
+  "_60114_",
+  "_60115_",
+  "_60119_",
+  "_60120_",
+  "_60121_",
+  "_60124_",
+  "_60125_",
+  "_69662_",
+  "_69663_",
+  "_69664_",
+  "_69665_",
+  "_69666_",
+  "_69667_",
+  "_69668_",
+  "_69676_",
+  "_69677_",
+  "_69678_",
+  "_69679_",
+  "_69681_",
+  "_69682_",
+  "_69685_",
+  "_69688_",
+  "_69689_",
+  "_69691_",
+  "_69693_",
+  "_69695_",
+  "_69697_",
+  "_69699_",
+  "_69701_",
+  "_69703_",
+  "_69704_",
+  "_69706_",
+  "_69708_",
+  "_69710_",
+  "_69711_",
+  "_69713_",
+  "_69715_",
+  "_69717_",
+  "_69719_",
+  "_69721_",
+  "_69723_",
+  "_69725_",
+  "_69727_",
+  "_69729_",
+  "_69731_",
+  "_69733_",
+  "_69734_",
+  "_69736_",
+  "_69738_",
+  "_69757_",
+  "_69863_",
+  "_69864_",
+  "_69865_",
+  "_69866_",
+  "_69867_",
+  "_69868_",
+  "_69869_",
+  "_69907_",
+  "_69974_",
+  "_69975_",
+  "_69976_",
+  "_69977_",
+  "_69979_",
+  "_69980_",
+  "_69981_",
+  "_69982_",
+  "_69983_",
+  "_69984_",
+  "_69985_",
+  "_69986_",
+  "_69987_",
+  "_69988_",
+  "_69989_",
+  "_69991_",
+  "_69992_",
+  "_69993_",
+  "_69994_",
+  "_69995_",
+  "_75898_",
+  "_75901_",
+  "_75903_",
+  "_75904_",
+  "_75907_",
+  "_76124_",
+  "_76125_",
+  "_76601_",
+  "_76602_",
+  "_76866_",
+  "_76867_",
+  "_77116_",
+  "_77117_",
+  "_77118_",
+  "_77119_",
+  "_77120_",
+  "_77122_"
+]
+reason = "the netlist patch of release 1.2 removes these cells of release 1.1, whose outputs drive nothing once the changed register inputs are rewired; every other cell keeps its place, and the clock tree and the scan chains are release 1.1's"
 
 [[goal]]
 figure = "cells_moved"

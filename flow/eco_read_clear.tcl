@@ -128,16 +128,17 @@ proc all_pins {} {
 # placement of the new cells
 # Each new cell starts at the mean of the cells that it connects to, start cells first and then
 # new cells already given a place, and the legalizer moves only the new cells, since every start
-# cell is locked.
+# cell is locked. Nets of more than 20 pins count only from the eighth pass on, when nothing else
+# is left.
 set located {}
-for {set pass 0} {$pass < 6} {incr pass} {
+for {set pass 0} {$pass < 16} {incr pass} {
   foreach inst $new_cells {
     if {[dict exists $located [$inst getName]]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 20} continue
+      if {$net eq "NULL" || [$net isSpecial] || ($pass < 8 && [llength [$net getITerms]] > 20)} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
@@ -261,8 +262,10 @@ report_checks -path_delay max -format full -digits 1 > $eco/reports/8_eco_setup_
 report_checks -path_delay min -format full -digits 1 > $eco/reports/8_eco_hold_before.txt
 changed_endpoints $eco/reports/8_eco_endpoints_before.txt
 
+# Setup is repaired by sizing the new cells only: a buffer ahead of a start cell that dont_touch
+# holds stops the resizer (RSZ-3006).
 hold_changed 1
-repair_timing -setup -setup_margin 0 -skip_gate_cloning
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_gate_cloning
 endpoints_free 1
 repair_timing -hold -hold_margin 4.55 -allow_setup_violations
 hold_changed 0
@@ -350,7 +353,7 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   puts "eco: endpoints under zero after the route: [llength $freed] $freed"
-  repair_timing -setup -setup_margin 0 -skip_gate_cloning
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_gate_cloning
   repair_timing -hold -hold_margin 4.55 -allow_setup_violations
   hold_changed 0
   place_new

@@ -9,9 +9,11 @@ severity, the fix now in the design and the test or run that covers it. Rows
 of later changes to the architecture. Rows 22 to 27 were found during
 implementation, by unit tests, by the testbench and by the Murphi models.
 Row 28 was found in the hold repair of release 1.0's layout. Row 29 is the
-fault that release 1.2's register read and clear fixes, and rows 30 to 36
-came from the review of the plan of that change, a netlist ECO on the
-layout of release 1.1.
+fault that release 1.2's register read and clear fixes, rows 30 to 36 came
+from the review of the plan of that change, a netlist ECO on the layout of
+release 1.1, and row 37 from its first ECO run. Where a row cites the ECO
+layout, it is the first route's layout of run record Release 1.2 ECO run,
+which is not signed off.
 The runs named ``+test=`` are testbench runs (``make test``), the ``.m``
 files are the Murphi models (``make model``), and scripts/ holds the
 project's own checks. A row whose cover has not passed says so.
@@ -312,7 +314,8 @@ project's own checks. A row whose cover has not passed says so.
        (Niwot-TOC interface, section Register read and clear and drop
        counts).
      - ``+test=errors`` on the patched RTL, judged by conservation of the
-       count; run record Release 1.2 ECO run
+       count: passed in ``make test`` and in the sign-off run of the ECO
+       layout (bench and gate-level simulation)
    * - 30
      - The ECO copies the fan-in cones of the changed registers. Adding
        sub-opcode 4 to port 0's ``to_block`` changes ``cfg_valid`` and the
@@ -327,7 +330,8 @@ project's own checks. A row whose cover has not passed says so.
        only the remaining gates are copied (scripts/eco_patch.py, proved
        equal by ABC).
      - ``[frozen]`` figures and the goal ``cells_added`` of the ECO's sign-off
-       configuration; run record Release 1.2 ECO run
+       configuration: 246 cells added, 161 removed, frozen passed on the ECO
+       layout (run record Release 1.2 ECO run)
    * - 31
      - Hold repair with a margin on every endpoint buffers unchanged paths,
        since 1.1 signs off hold at +2.0 ps at FF. ``LOCKED`` holds a cell's
@@ -336,8 +340,9 @@ project's own checks. A row whose cover has not passed says so.
      - serious
      - ``dont_touch`` on every unchanged cell and net while the resizer runs,
        so the margin reaches only paths through a changed net.
-     - Goals ``cells_added``, ``cells_moved`` and ``nets_rerouted``; run record
-       Release 1.2 ECO run
+     - Goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` on the ECO
+       layout (run record Release 1.2 ECO run); no start cell was sized or
+       moved, and the hold repair inserted no buffer
    * - 32
      - The ECO routes and fills without extraction. On 1.1 the hold gap from
        global route to extraction reached 11 ps at worst, so a patched path
@@ -345,8 +350,10 @@ project's own checks. A row whose cover has not passed says so.
      - serious
      - The ECO stage extracts the routed database and times it at SS and FF;
        a path under zero is repaired and routed again before fill.
-     - Sign-off slack at FF of the ECO's configuration; run record Release
-       1.2 ECO run
+     - The ECO stage's extraction after its first route found two setup
+       misses of 10.4 and 1.6 ps at SS (row 37); hold at FF was +2.0 ps.
+       The repair and second route were not completed, so this row's cover
+       has not passed (run record Release 1.2 ECO run)
    * - 33
      - ``config_dropped`` meets at most 3 drop events in a cycle (port 0
        drops no configuration record), and a port 0 record dropped just
@@ -357,7 +364,7 @@ project's own checks. A row whose cover has not passed says so.
      - The interface states 0 to 3 and 0 to 4 and the port 0 case; the
        testbench judges by conservation of the count over a sweep of send
        offsets.
-     - ``+test=errors`` on the patched RTL
+     - ``+test=errors`` on the patched RTL, passed
    * - 34
      - The patched testbench reads the locked 1.1 cases, where sub-opcode 4
        on port 0 is a reserved record, so bench, gate simulations and mutants
@@ -365,12 +372,13 @@ project's own checks. A row whose cover has not passed says so.
      - serious
      - The patched copy has its own case folder, written by the patched
        model, and its ``design.json`` gives every run ``+cases=`` that folder.
-     - The ECO configuration's bench in ``make test`` and CI
+     - The ECO configuration's bench in ``make test`` and CI, passed
    * - 35
      - The start database is filled, so no site is free for a new cell.
      - moderate
      - The ECO stage removes the fillers first and fills again at the end.
-     - The ECO stage and sign-off's placement check
+     - The ECO stage and sign-off's placement check, passed on the ECO
+       layout
    * - 36
      - A flop added by the ECO fails ``[frozen]`` clock_tree and changes the
        chain lengths.
@@ -378,8 +386,22 @@ project's own checks. A row whose cover has not passed says so.
      - No register is added: a read and clear sets both the read and the
        write flag of the request, the code that neither uses. A netlist
        patch that needs a new register stops (scripts/eco_patch.py).
-     - ``[frozen]`` clock_tree; scripts/scan_flush and scripts/scan_hops.tcl
-       on the ECO netlist
+     - ``[frozen]`` clock_tree, passed on the ECO layout; scripts/scan_flush
+       and scripts/scan_hops.tcl on the ECO netlist, not yet run
+   * - 37
+     - The patch gives the new capture enable of the request registers one
+       NAND2x2 with 54 loads. After the first ECO route its slew is 278 ps,
+       24 pins exceed the slew limit at SS, and two request registers miss
+       setup by 10.4 and 1.6 ps. The resizer cannot buffer the net, because
+       start cells held by ``dont_touch`` are among its loads (RSZ-3006),
+       and the stage's list of changed endpoints missed the two registers,
+       whose last gate is a start cell.
+     - serious
+     - The netlist patch splits every new net of more than 12 loads over
+       buffers of up to ten loads each, grouped by place (5 nets, 18
+       buffers), and ABC proves the patch again.
+     - Not yet run through the ECO stage; the proof of the patch passed
+       (``make eco-patch``)
 
 Mutants caught late
 ===================

@@ -219,3 +219,25 @@ the reason.
      - 0 from the router and the ECO route; 0 judged deck markers
      - 9,502 (52,205 cells)
      - 14_release_1.1_run.rst
+   * - release 1.2 ECO run (stopped): read and clear on the 1.1 layout
+     - 6b70f17
+     - ECO stage, before its route (a new cell had no place)
+     - -358.6 at the ECO's global route estimate, before repair
+     - not measured, stopped before the repair
+     - -18.5 (global route estimate; +20.1 on the changed endpoints)
+     - not measured, no detailed route
+     - not measured, no detailed route
+     - not measured, stopped before fill
+     - 15_release_1.2_eco_run.rst
+   * - release 1.2 ECO run: read and clear on the 1.1 layout, not signed off
+     - c141a6d
+     - 1.1 stages reused by content and signed off again (PASS); ECO stage
+       stopped after its first route, which was filled and signed off
+       (FAIL: setup and slew at SS)
+     - -10.4 (sign-off, SS, two request registers)
+     - -12.0
+     - +2.0 (sign-off, every mode)
+     - not measured, the ECO's incremental route reports no overflow
+     - 0 from the router; 0 judged deck markers
+     - 9,511 (52,290 cells)
+     - 15_release_1.2_eco_run.rst

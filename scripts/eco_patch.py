@@ -394,6 +394,7 @@ def make_patch(start, new, locations, log, alias):
     cells, connects = [], []
     made = {}
     counter = [0]
+    hints = {}
 
     def location(inst):
         return locations.get(inst, (0, 0))
@@ -440,6 +441,7 @@ def make_patch(start, new, locations, log, alias):
             conns.append((p, realize(pins[p], near)))
         conns.append((pin, name))
         cells.append((f"eco_g{index}", master, conns))
+        hints[f"eco_g{index}"] = near
         return name
 
     def function(netlist, inst, pin):
@@ -576,6 +578,37 @@ def make_patch(start, new, locations, log, alias):
         target = around_old(start_net, net, location(inst)) or realize(net, location(inst))
         connects.append((inst, pin, target))
         log.append(f"sink {inst}/{pin}: {start_net} -> {target}")
+
+    # A new net with many loads gets a buffer for each group of up to ten of them, by place:
+    # the resizer in the ECO stage cannot buffer it where a start cell that dont_touch holds is
+    # among its loads (RSZ-3006), and one new gate on 54 loads missed setup by 10 ps.
+    def place_of(inst):
+        if inst in locations:
+            return locations[inst]
+        return hints.get(inst, (0, 0))
+    uses = collections.defaultdict(list)
+    for position, (name, master, conns) in enumerate(cells):
+        for p, net in conns[:-1]:
+            uses[net].append(("cell", position, p, name))
+    for position, (inst, pin, target) in enumerate(connects):
+        uses[target].append(("pin", position, pin, inst))
+    for net, loads in sorted(uses.items()):
+        if not net.startswith("eco_n") or len(loads) <= 12:
+            continue
+        loads.sort(key=lambda load: (place_of(load[3])[0] // 20000, place_of(load[3])[1], load[3]))
+        groups = [loads[i:i + 10] for i in range(0, len(loads), 10)]
+        for number, group in enumerate(groups):
+            counter[0] += 1
+            branch = f"eco_n{counter[0]}"
+            cells.append((f"eco_g{counter[0]}", "BUFx4f_ASAP7_75t_R", [("A", net), ("Y", branch)]))
+            for kind, position, p, _ in group:
+                if kind == "cell":
+                    name, master, conns = cells[position]
+                    cells[position] = (name, master, [(q, branch if (q == p and n == net) else n) for q, n in conns])
+                else:
+                    inst, pin, _ = connects[position]
+                    connects[position] = (inst, pin, branch)
+        log.append(f"net {net}: {len(loads)} loads on {len(groups)} buffers")
 
     # start cells that drive nothing once the pins have moved
     loads = collections.Counter()

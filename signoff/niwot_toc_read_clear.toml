@@ -34,7 +34,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [power]
 mode = "func"
-workload = "test=workload"
+# the run's name carries the copy's case folder
+workload = "test=workload,cases=cases"
 
 # feed points, one for each bump of the parent
 # The bumps stand on a 25 um checkerboard that alternates VDD and VSS, so each rail has a bump

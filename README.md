@@ -24,13 +24,36 @@ M9 supply pins and reduced to 600 pixels with ImageMagick.
 | 1.1 | a63449f | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
 | 1.0 | 43cc874 | `make signoff` of 3e4a1ec (runs/12_closure_run.rst) | SIGNOFF PASS |
 
-Release 1.1 is commit a63449f, with its release notes in doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
+Release 1.1 is the current release, commit a63449f, with its release notes in doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
 with the scan chains stitched along the clock tree and hold margins taken
 from measurement, and takes back the area and power of about 13,000 hold
-buffers. The commits from ce8a57d to a63449f, and this README's naming of the
-release after it, change only documents and run records. Release 1.0 is rebuilt by checking out its commit, 43cc874, and
+buffers. Release 1.0 is rebuilt by checking out its commit, 43cc874, and
 running `make signoff` in an empty build folder; its notes are
 doc/release_1.0.rst.
+
+## Release 1.2 in progress: register read and clear
+
+Release 1.2 adds register read and clear (configuration sub-opcode 4 on
+port 0, Niwot-TOC interface, section Register read and clear and drop
+counts) as a netlist ECO on the layout of release 1.1. The frozen RTL,
+model, testbench, cases, flow up to the final stage, constraints and
+`design.json` of 1.1 stay as they are. The RTL, model and testbench changes
+are patches in eco/read_clear, which `make eco-source` applies to a copy
+under build/eco_read_clear/src. scripts/eco_patch.py makes the netlist
+patch, and flow/eco_read_clear.tcl applies it to 1.1's final database.
+`make signoff` signs off the 1.1 layout with `signoff/niwot_toc.toml` and,
+beside it, the ECO layout with `signoff/niwot_toc_read_clear.toml`.
+
+The ECO is not signed off. `make signoff` of commit c141a6d signed off the
+1.1 layout again (SIGNOFF PASS, with its views, own checks and fault
+cases). Its ECO stage routed the patch (246 cells added, 161 removed, no
+start cell moved, proved equal to the resynthesized RTL by ABC and by
+sign-off's equivalence), but after the first route two inputs of the
+request registers miss setup by 10.4 and 1.6 ps at SS and 24 pins exceed the
+slew limit at SS, all on one new net of 54 loads. The patch now splits such
+nets over buffers; it is proved equal but not yet laid out. The record is
+runs/15_release_1.2_eco_run.rst, and doc/release_1.2.rst is the draft of the
+release notes.
 
 ## Targets of release 1.1
 
@@ -86,11 +109,21 @@ runs/index.rst lists every run, and runs/signoff.csv holds the figures that
 ## Status
 
 Closed: every check of the sign-off command passes on the layout of
-release 1.1, and every target of the release is met. So do the hand-off views, the project's own checks and their fault cases, in the same `make signoff`. The
+release 1.1, and every target of the release is met; `make signoff` of
+commit c141a6d passed it again (runs/15_release_1.2_eco_run.rst). So do the hand-off views, the project's own checks and their fault cases, in the same `make signoff`. The
 figures that rest on the register file's typical-only model (its power, the
 IR drop and the timing of paths that touch it) are estimates.
 
-Open, and left as they are:
+Open:
+
+- Release 1.2 (register read and clear) is not signed off: its ECO layout
+  misses setup by 10.4 ps and the slew limit at 24 pins at SS on one new
+  net, the fix is in the patch but not laid out, and the ECO layout's
+  views, own checks and fault cases have not run (section Release 1.2 in
+  progress). The ECO's route costs about 70 minutes, because the router's
+  incremental mode visits the whole die in its first two passes.
+
+Open from release 1.1, and left as they are:
 
 - The hold margin after the global route (2 ps) is below the gap measured
   on this layout from the global route to extraction (4.55 ps at the 99th
@@ -122,8 +155,9 @@ flow/floorplan.tcl takes it as fixed figures.
 | `models/` | Murphi models of the bank pipeline and the firing order (`make model`, outside CI) |
 | `constraints/` | SDC for the modes func, shift and capture, and the flow's own SDC |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan, clock tree, Vt share, controller, laid-out controller, scan and four-state simulations, hand-off views), the grid's drop estimate and the report of scan hops and hold buffers by hop class (scan_hops.tcl) |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `scripts/` | the project's own checks (floorplan, clock tree, Vt share, controller, laid-out controller, scan and four-state simulations, hand-off views), the grid's drop estimate, the report of scan hops and hold buffers by hop class (scan_hops.tcl), and the ECO's netlist patch (eco_patch.py), copy's design.json (eco_design.py) and picture (eco_picture.tcl) |
+| `eco/read_clear/` | the patches of release 1.2's read and clear to the RTL, the model and the testbench, applied to a copy under build/ |
+| `signoff/` | the sign-off configurations (release 1.1's layout and the read and clear ECO), the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the run table, a record of each run that decided something, and the sign-off figures (`runs/signoff.csv`, written by `signoff run --record`) |
 
@@ -139,10 +173,12 @@ make, and the ASAP7 kit and platform under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/niwot_toc.toml --only lock,design,bench,coverage,mutants` |
+| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` of `signoff/niwot_toc.toml`, and of `signoff/niwot_toc_read_clear.toml` on the patched copy |
 | `make ci-flow` | synthesis, floorplan and global placement, with every mode's constraints checked |
 | `make place`, `make cts`, `make grt`, `make drt`, `make eco`, `make final` | the flow stage by stage, each from the checkpoint of the one before |
-| `make signoff` | every stage to GDS, the ECO stage included, then the full sign-off run, the hand-off views, the project's own checks and their fault cases |
+| `make signoff` | every stage to GDS, then the full sign-off run, the hand-off views, the project's own checks and their fault cases of the 1.1 layout, and beside them the read and clear ECO on that layout with the same set of checks |
+| `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-route`, `make eco-final` | the read and clear ECO stage by stage: the patched copy of the sources, its synthesis, the netlist patch proved by ABC, the ECO on 1.1's final database, and its fill, GDS and parasitics |
+| `make eco-signoff`, `make eco-views`, `make eco-own-checks`, `make eco-check-faults` | the ECO layout's sign-off run, views, own checks and fault cases |
 | `make views` | the hand-off views of the final layout in `build/flow/views`, checked by scripts/check_views |
 | `make ir-estimate` | the grid's static drop on the placed database, at the loads of sign-off's analysis |
 | `make own-checks`, `make check-faults` | the project's own checks on the final layout, with the scan hop and hold buffer report, and each check on a bad input |

@@ -271,7 +271,7 @@ repair_timing -hold -hold_margin 4.55 -allow_setup_violations
 hold_changed 0
 global_route -start_incremental
 place_new
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $eco/reports/8_eco_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -357,7 +357,7 @@ if {$setup < 0 || $hold < 0} {
   repair_timing -hold -hold_margin 4.55 -allow_setup_violations
   hold_changed 0
   place_new
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file $eco/reports/8_eco_congestion_round_2.rpt
   route_changed $eco 2 $routed_pins
   lassign [extract_and_time $eco 2] setup hold
 }

@@ -64,8 +64,9 @@ What changed against 1.1
 - **Netlist patch.** scripts/eco_patch.py matches the nets of the
   resynthesized RTL to those of the 1.1 layout by function, rebuilds only
   the register inputs that change, and has ABC prove the patched netlist
-  equal to the resynthesized one (246 cells added, 161 removed, 165 pins
-  moved).
+  equal to the resynthesized one (246 cells added, 161 removed and 165 pins
+  moved in the layout of the run record; 264 added with the buffers that
+  now split its wide nets).
 - **ECO stage.** flow/eco_read_clear.tcl places the new cells with every
   1.1 cell locked, repairs the changed logic with every unchanged cell and
   net held by ``dont_touch``, routes the changed nets, extracts and times

@@ -156,11 +156,22 @@ cell that ``dont_touch`` holds stops the resizer (RSZ-3006), and among the
 the net. The stage's report of changed endpoints counted only the registers
 on a changed net, and missed these two, whose last gate is a start cell.
 
+The global route's estimate put the worst setup slack of the die at +8.4
+ps after the repair, against -10.4 ps once extracted, so the repair of the
+changed logic at setup margin 0 had no room; the gap on the failing path
+itself was not measured, because the stage's list of changed endpoints
+left it out.
+
 Fix, not yet run through the ECO stage: scripts/eco_patch.py now splits
 every new net of more than 12 loads over buffers of up to ten loads each,
 grouped by place (5 nets, 18 BUFx4f; the patch grows to 264 cells and is
 again proved equal by ABC). The second round of the ECO stage is kept for
-what an extracted route leaves.
+what an extracted route leaves. The ECO stage up to its placement
+(``ECO_PLACE_ONLY=1``, development build, 4 threads) with that patch put
+the two request registers at +71.4 and +72.0 ps of setup at the global
+route's estimate after the repair, and the worst of the die at -0.4 ps on
+unchanged paths (1.1's own global route estimate was +0.3 ps, and +20.3 ps
+extracted); it was not routed.
 
 .. figure:: route_1.2_eco.png
 

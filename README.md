@@ -166,7 +166,8 @@ flow/floorplan.tcl takes it as fixed figures.
 The project needs the installed `signoff` command (the project's sign-off;
 only `SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3 and GNU
-make, and the ASAP7 kit and platform under `$FLOW_HOME/platforms/asap7`.
+make, patch, ABC (`yosys-abc`, for the proof of the ECO's netlist patch) and
+NumPy, and the ASAP7 kit and platform under `$FLOW_HOME/platforms/asap7`.
 `make model` also needs rumur (Debian package `rumur`).
 
 ## Commands

@@ -84,7 +84,7 @@ Targets of the release
    cells_moved       0             0
    cells_added       at most 400   246
    cells_removed     at most 200   161
-   nets_rerouted     at most 2000  748, no clock net
+   nets_rerouted     at most 2000  748
    cell_area_um2     at most 9600  9,511.1
    power_mw          at most 87.7  86.80 mW
    ================  ============  =================================

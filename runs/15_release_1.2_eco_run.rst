@@ -106,7 +106,8 @@ fillers, routes every net globally for the estimates, applies the patch and
 places the new cells at the mean of the cells they connect to, with every
 start cell locked (largest move 1.7 um). ``dont_touch`` holds every start
 cell and every unchanged net while the resizer runs. 561 nets changed their
-pins; no clock net is among them.
+pins; no clock net is among them, since neither the patch nor the repair
+touches a clock pin.
 
 .. code-block:: text
 
@@ -201,7 +202,7 @@ Figures
    Utilization                                  62.44%                             62.49%
    Wire length, vias                            336,391 um, 569,205                337,980 um, 572,230
    Router markers, judged DRC markers           0, 0                               0, 0
-   Skew at SS (sign-off), port skew             58.1 ps, 20.9 ps                   58.3 ps, 20.9 ps
+   Clock skew and port skew (sign-off)          58.4 ps, 20.9 ps                   58.3 ps, 20.9 ps
    ===========================================  =================================  =================================
 
 .. table:: Goals of the ECO configuration on that layout
@@ -210,10 +211,12 @@ Figures
    Figure            Goal          ECO layout, first route
    ================  ============  =====================================================
    cells_moved       0             0
-   cells_added       at most 400   246 (no repair buffer; 264 with the fix of row 37)
+   cells_added       at most 400   246 (no repair buffer; 264 with the buffers of design review row 37)
    cells_removed     at most 200   161
-   nets_rerouted     at most 2000  748 (561 changed by the ECO, the rest moved by the
-                                   router's marker passes); no clock net among them
+   nets_rerouted     at most 2000  748 (561 changed by the ECO, none a clock net; the
+                                   rest rerouted by the router's marker passes, not
+                                   listed, since the stage was stopped before its
+                                   report of rerouted clock nets)
    cell_area_um2     at most 9600  9,511.1
    power_mw          at most 87.7  86.80 mW
    ================  ============  =====================================================

@@ -51,7 +51,12 @@ start cell moved, proved equal to the resynthesized RTL by ABC and by
 sign-off's equivalence), but after the first route two inputs of the
 request registers miss setup by 10.4 and 1.6 ps at SS and 24 pins exceed the
 slew limit at SS, all on one new net of 54 loads. The patch now splits such
-nets over buffers; it is proved equal but not yet laid out. The record is
+nets over buffers; it is proved equal but not yet laid out. That first
+route's layout, filled and signed off as it stood, passed equivalence, the
+RTL match, LVS, DRC, routing, the gate-level bench and `[frozen]`, and met
+the ECO's goals (cells moved 0, added 246, removed 161, nets rerouted 748,
+cell area 9,511.1 um2, power 86.80 mW); the ECO layout's views, own checks
+and fault cases were not run. The record is
 runs/15_release_1.2_eco_run.rst, and doc/release_1.2.rst is the draft of the
 release notes.
 

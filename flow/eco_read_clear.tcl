@@ -39,7 +39,7 @@ foreach net [$block getNets] {
 }
 
 # global route of every net, for the estimates of the repair, and then incremental from here
-global_route -congestion_iterations 30
+global_route -congestion_iterations 30 -congestion_report_file $eco/reports/8_eco_congestion_start.rpt
 global_route -start_incremental
 
 # netlist patch

@@ -152,7 +152,7 @@ Bits     Field               Use
    1       Success increment   Operand added to the success count
    2       Failure increment   Operand added to the failure count
    3       Arm                 Threshold from the operand, port mask from [51:48]
-   4       Configuration       By sub-opcode on port 0; dropped on ports 1 to 3 (see Registers)
+   4       Configuration       By sub-opcode on port 0, dropped and counted on ports 1 to 3 (section Registers)
    5 to 7  Reserved            Dropped and counted in ``reserved_dropped``
    ======  ==================  ==============================================================
 

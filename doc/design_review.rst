@@ -400,8 +400,11 @@ project's own checks. A row whose cover has not passed says so.
      - The netlist patch splits every new net of more than 12 loads over
        buffers of up to ten loads each, grouped by place (5 nets, 18
        buffers), and ABC proves the patch again.
-     - Not yet run through the ECO stage; the proof of the patch passed
-       (``make eco-patch``)
+     - The ECO stage with that patch, run by hand on the development build:
+       the extracted route has +7.3 ps of setup and +2.0 ps of hold, and
+       sign-off's slack check passed on it. Its slew still fails at 24 pins
+       of a start net to which the patch adds four loads, so this row's
+       cover has not passed (run record Release 1.2 ECO run)
 
 Mutants caught late
 ===================

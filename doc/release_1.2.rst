@@ -29,8 +29,11 @@ Release 1.2 is not released. Its ECO layout is not signed off: after the
 ECO stage's first route, two inputs of the request registers miss setup by
 10.4 and 1.6 ps at SS and 24 pins exceed the slew limit at SS, all on one
 new net of 54 loads, and the second round of repair and route was not run.
-The patch now splits such nets over buffers; that patch is proved equal to
-the resynthesized RTL but has not been laid out. The figures of the first
+The patch now splits such nets over buffers. With it, a run of the ECO
+stage by hand on the development build met setup (+7.3 ps) and hold (+2.0
+ps) once extracted, and sign-off's slack check passed, but 24 pins of a
+start net to which the patch adds four loads still exceed the slew limit at
+SS. The figures of the first
 route's layout and the checks that passed on it are in the run record
 Release 1.2 ECO run (runs/15_release_1.2_eco_run.rst).
 

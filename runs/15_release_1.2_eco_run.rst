@@ -183,6 +183,39 @@ extracted); it was not routed.
    port 0's configuration decode and ``toc_config`` in the northwest, and
    the ``drop_reserved`` decode of ports 1 to 3 along the north.
 
+The buffered patch through the ECO stage
+----------------------------------------
+
+At the end of the session the ECO stage of commit 7281f84 (the buffered
+patch) was run by hand on the development build (``openroad
+flow/eco_read_clear.tcl``, 12 threads), whose 1.1 stages are a copy of the
+same empty-folder build, and not through ``make signoff``:
+
+.. code-block:: text
+
+    eco: 264 cells added, 579 nets changed
+    [INFO RSZ-0051] Resized 12 instances: 7 up, 0 up match, 0 down, 5 VT
+    worst slack max -0.38                         (global route estimate, after repair)
+    eco route 1: 579 nets
+    eco route 1: 3440 s                           (passes 21.8 and 23.9 min; 1,395, 137, 75, 0 violations)
+    eco timing 1: worst setup 7.3 ps, worst hold 2.0 ps
+    eco: 579 nets rerouted
+    eco: clock nets among them: 0
+
+The extracted route left nothing under zero, so the stage needed no second
+round. No start cell was sized or moved, and the hold repair inserted no
+buffer. The frozen final stage then filled it, and ``signoff run
+signoff/niwot_toc_read_clear.toml`` (12 threads, not recorded) was started
+on it; by the time the session's records were written, slack had passed in
+every mode and corner (63 of 63), and frozen, placement, structure, bench,
+coverage, crossings and grid had passed, but electrical failed again: 24
+pins over the slew limit at SS (worst 0.38 ns at ``_62186_/A1``), all on
+``_30557_``, a start net driven by a NAND2x1 to which the patch adds four
+loads. The remaining checks of that run had not ended, and no verdict is
+recorded here. The next fix is to feed the new loads of a start net through
+one added buffer, since ``dont_touch`` keeps the resizer off the start
+driver.
+
 Figures
 -------
 

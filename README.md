@@ -51,7 +51,11 @@ start cell moved, proved equal to the resynthesized RTL by ABC and by
 sign-off's equivalence), but after the first route two inputs of the
 request registers miss setup by 10.4 and 1.6 ps at SS and 24 pins exceed the
 slew limit at SS, all on one new net of 54 loads. The patch now splits such
-nets over buffers; it is proved equal but not yet laid out. That first
+nets over buffers. Run by hand through the ECO stage at the end of the
+session, that patch routed with +7.3 ps of setup and +2.0 ps of hold once
+extracted, and sign-off's slack check passed on it, but 24 pins of a start
+net to which the patch adds four loads still exceed the slew limit at SS
+(the run record has the details). That first
 route's layout, filled and signed off as it stood, passed equivalence, the
 RTL match, LVS, DRC, routing, the gate-level bench and `[frozen]`, and met
 the ECO's goals (cells moved 0, added 246, removed 161, nets rerouted 748,

@@ -188,6 +188,61 @@ proc place_new {} {
   }
 }
 place_new
+
+# start nets that the new loads take over the slew limit
+# dont_touch holds a start net's driver at its size, and the resizer cannot buffer a net with a
+# dont_touch load (RSZ-3006). Where a start net gains two or more loads and its slew at SS
+# exceeds four fifths of the Liberty's 320 ps limit by the placement estimate (28 ps under the
+# extracted slew on the net that failed the buffered patch), the new loads move onto a buffer
+# of their own, so that the start driver sees one load in their place. A single new load is
+# left as it is: a buffer in its place loads the net as much and adds its delay.
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
+proc buffer_new_loads {eco} {
+  global start_pins start_cells
+  estimate_parasitics -placement
+  set limit [expr {0.8 * 320}]
+  set report [open $eco/reports/8_eco_slew_buffers.txt w]
+  set count 0
+  foreach net [changed_nets] {
+    set name [$net getName]
+    if {![dict exists $start_pins $name]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq "" || ![dict exists $start_cells $driver]} continue
+    set sta_net [get_nets -quiet [plain_name $name]]
+    if {[llength $sta_net] != 1} {
+      error "eco: the timer finds no single net $name"
+    }
+    set worst 0
+    set loads {}
+    set old [lmap pin [dict get $start_pins $name] {plain_name $pin}]
+    foreach pin [get_pins -of_objects $sta_net] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $old} {
+        lappend loads $pin
+      }
+    }
+    if {$worst <= $limit || [llength $loads] < 2} continue
+    incr count
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
+      -buffer_name eco_slew_g$count -net_name eco_slew_n$count
+    set branch [get_nets -of_objects [lindex $loads 0]]
+    set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $branch -filter "direction == output"]]]
+    puts $report "$name driver $driver slew [format %.1f $worst] ps: [llength $loads] new loads on $buffer"
+  }
+  close $report
+  puts "eco: $count start nets get a buffer for their new loads"
+  return $count
+}
+if {[buffer_new_loads $eco]} {
+  place_new
+}
 puts "eco: [llength $new_cells] cells added, [llength [changed_nets]] nets changed"
 
 # repair of the changed logic
@@ -320,7 +375,10 @@ proc extract_and_time {eco round} {
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts "eco timing $round: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
   changed_endpoints $eco/reports/8_eco_endpoints_route_$round.txt
+  report_checks -path_delay max -group_path_count 20 -format end > $eco/reports/8_eco_setup_route_$round.txt
   report_checks -path_delay min -format full -digits 1 > $eco/reports/8_eco_hold_route_$round.txt
+  report_check_types -max_slew -max_capacitance -violators > $eco/reports/8_eco_electrical_route_$round.txt
+  puts "eco electrical $round: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
   return [list $setup $hold]
 }
 

@@ -48,6 +48,10 @@ global_route -start_incremental
 proc db_name {name} {
   string map {[ \\[ ] \\]} $name
 }
+# and the timer names them without the escapes
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
 proc find_net {name} {
   set block [ord::get_db_block]
   foreach candidate [list [db_name $name] $name] {
@@ -191,14 +195,13 @@ place_new
 
 # start nets that the new loads take over the slew limit
 # dont_touch holds a start net's driver at its size, and the resizer cannot buffer a net with a
-# dont_touch load (RSZ-3006). Where a start net gains two or more loads and its slew at SS
+# dont_touch load (RSZ-3006). Where a start net gains three or more loads and its slew at SS
 # exceeds four fifths of the Liberty's 320 ps limit by the placement estimate (28 ps under the
 # extracted slew on the net that failed the buffered patch), the new loads move onto a buffer
-# of their own, so that the start driver sees one load in their place. A single new load is
-# left as it is: a buffer in its place loads the net as much and adds its delay.
-proc plain_name {name} {
-  string map {\\ {}} $name
-}
+# of their own, so that the start driver sees one load in their place. Fewer new loads are left
+# as they are: a buffer in place of one loads the net as much and adds its delay, and a buffer
+# for the two new loads of one NAND2x1 net (321 ps estimated, under the limit once extracted
+# without it) put the slowest new path 1.4 ps under zero at the global route estimate.
 proc buffer_new_loads {eco} {
   global start_pins start_cells
   estimate_parasitics -placement
@@ -228,7 +231,7 @@ proc buffer_new_loads {eco} {
         lappend loads $pin
       }
     }
-    if {$worst <= $limit || [llength $loads] < 2} continue
+    if {$worst <= $limit || [llength $loads] < 3} continue
     incr count
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
       -buffer_name eco_slew_g$count -net_name eco_slew_n$count
@@ -288,7 +291,7 @@ proc changed_endpoints {file} {
   foreach net [changed_nets] {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        dict set names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+        dict set names [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
       }
     }
   }

@@ -197,55 +197,78 @@ place_new
 # dont_touch holds a start net's driver at its size, and the resizer cannot buffer a net with a
 # dont_touch load (RSZ-3006). Where a start net gains three or more loads and its slew at SS
 # exceeds four fifths of the Liberty's 320 ps limit by the placement estimate (28 ps under the
-# extracted slew on the net that failed the buffered patch), the new loads move onto a buffer
-# of their own, so that the start driver sees one load in their place. Fewer new loads are left
-# as they are: a buffer in place of one loads the net as much and adds its delay, and a buffer
-# for the two new loads of one NAND2x1 net (321 ps estimated, under the limit once extracted
-# without it) put the slowest new path 1.4 ps under zero at the global route estimate.
-proc buffer_new_loads {eco} {
+# extracted slew on the net that failed the buffered patch), the new loads move to a copy of
+# the start net's driver, placed beside it on the same inputs, and the start net keeps the
+# pins and the wires of the start. A buffer for the new loads, the first fix, still loaded the
+# net with its pin and a branch of wire: 348 ps once routed and extracted, against 295 ps on
+# 1.1. Fewer new loads are left as they are, since a copy for one or two loads adds a load to
+# each of the driver's input nets instead, and a register driver is left as it is, since a copy
+# would add a register; both are listed.
+proc copy_driver_for_new_loads {eco} {
   global start_pins start_cells
+  set block [ord::get_db_block]
   estimate_parasitics -placement
   set limit [expr {0.8 * 320}]
-  set report [open $eco/reports/8_eco_slew_buffers.txt w]
+  set report [open $eco/reports/8_eco_slew_copies.txt w]
   set count 0
   foreach net [changed_nets] {
     set name [$net getName]
     if {![dict exists $start_pins $name]} continue
-    set driver ""
+    set driver NULL
+    set loads {}
+    set old [dict get $start_pins $name]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] &&
+                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $old} {
+        lappend loads $iterm
       }
     }
-    if {$driver eq "" || ![dict exists $start_cells $driver]} continue
+    if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} continue
     set sta_net [get_nets -quiet [plain_name $name]]
     if {[llength $sta_net] != 1} {
       error "eco: the timer finds no single net $name"
     }
     set worst 0
-    set loads {}
-    set old [lmap pin [dict get $start_pins $name] {plain_name $pin}]
     foreach pin [get_pins -of_objects $sta_net] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
-      if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $old} {
-        lappend loads $pin
+    }
+    if {$worst <= $limit} continue
+    set source [$driver getInst]
+    set master [$source getMaster]
+    set line "$name driver [$source getName] [$master getName] slew [format %.1f $worst] ps, [llength $loads] new loads"
+    if {[llength $loads] < 3 || [$master isSequential]} {
+      puts $report "$line: left as it is"
+      continue
+    }
+    incr count
+    set copy [odb::dbInst_create $block $master eco_copy_g$count]
+    set branch [odb::dbNet_create $block eco_copy_n$count]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       }
     }
-    if {$worst <= $limit || [llength $loads] < 3} continue
-    incr count
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
-      -buffer_name eco_slew_g$count -net_name eco_slew_n$count
-    set branch [get_nets -of_objects [lindex $loads 0]]
-    set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $branch -filter "direction == output"]]]
-    puts $report "$name driver $driver slew [format %.1f $worst] ps: [llength $loads] new loads on $buffer"
+    [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $copy setLocation {*}[$source getLocation]
+    $copy setPlacementStatus PLACED
+    puts $report "$line: moved to eco_copy_g$count"
   }
   close $report
-  puts "eco: $count start nets get a buffer for their new loads"
+  puts "eco: $count start nets give their new loads to a copy of their driver"
   return $count
 }
-if {[buffer_new_loads $eco]} {
+# The estimator was active while the database changed by hand, and the resizer refuses an
+# estimate with such changes pending (EST-0104): estimate again once the copies have a place.
+if {[copy_driver_for_new_loads $eco]} {
   place_new
 }
+estimate_parasitics -placement
 puts "eco: [llength $new_cells] cells added, [llength [changed_nets]] nets changed"
 
 # repair of the changed logic

@@ -195,15 +195,16 @@ place_new
 
 # start nets that the new loads take over the slew limit
 # dont_touch holds a start net's driver at its size, and the resizer cannot buffer a net with a
-# dont_touch load (RSZ-3006). Where a start net gains three or more loads and its slew at SS
-# exceeds four fifths of the Liberty's 320 ps limit by the placement estimate (28 ps under the
-# extracted slew on the net that failed the buffered patch), the new loads move to a copy of
-# the start net's driver, placed beside it on the same inputs, and the start net keeps the
-# pins and the wires of the start. A buffer for the new loads, the first fix, still loaded the
-# net with its pin and a branch of wire: 348 ps once routed and extracted, against 295 ps on
-# 1.1. Fewer new loads are left as they are, since a copy for one or two loads adds a load to
-# each of the driver's input nets instead, and a register driver is left as it is, since a copy
-# would add a register; both are listed.
+# dont_touch load (RSZ-3006). Where a start net gains two or more loads and its slew at SS
+# exceeds four fifths of the Liberty's 320 ps limit by the placement estimate, the new loads
+# move to a copy of the start net's driver, placed beside it on the same inputs, and the start
+# net keeps the pins and the wires of the start. On the patch of release 1.2 two NAND2x1 nets
+# qualify: four new loads, 352 ps estimated and 380 ps extracted without the copy, and two new
+# loads, 321 ps estimated and 333 ps extracted. A buffer for the new loads, the first fix, still
+# loaded the first net with its pin and a branch of wire: 348 ps extracted, against 295 ps on
+# 1.1. Nets with one new load are left as they are (ten NAND2x1 nets here, 264 to 305 ps
+# estimated, all under the limit once extracted without a copy), and so is a register driver,
+# since a copy would add a register; both are listed.
 proc copy_driver_for_new_loads {eco} {
   global start_pins start_cells
   set block [ord::get_db_block]
@@ -238,7 +239,7 @@ proc copy_driver_for_new_loads {eco} {
     set source [$driver getInst]
     set master [$source getMaster]
     set line "$name driver [$source getName] [$master getName] slew [format %.1f $worst] ps, [llength $loads] new loads"
-    if {[llength $loads] < 3 || [$master isSequential]} {
+    if {[llength $loads] < 2 || [$master isSequential]} {
       puts $report "$line: left as it is"
       continue
     }

@@ -11,9 +11,9 @@ implementation, by unit tests, by the testbench and by the Murphi models.
 Row 28 was found in the hold repair of release 1.0's layout. Row 29 is the
 fault that release 1.2's register read and clear fixes, rows 30 to 36 came
 from the review of the plan of that change, a netlist ECO on the layout of
-release 1.1, and row 37 from its first ECO run. Where a row cites the ECO
-layout, it is the first route's layout of run record Release 1.2 ECO run,
-which is not signed off.
+release 1.1, and rows 37 and 38 from its ECO runs. Where a row cites the ECO
+layout, it is the signed-off layout of release 1.2 (run record Release 1.2
+run) unless it names another.
 The runs named ``+test=`` are testbench runs (``make test``), the ``.m``
 files are the Murphi models (``make model``), and scripts/ holds the
 project's own checks. A row whose cover has not passed says so.
@@ -330,8 +330,10 @@ project's own checks. A row whose cover has not passed says so.
        only the remaining gates are copied (scripts/eco_patch.py, proved
        equal by ABC).
      - ``[frozen]`` figures and the goal ``cells_added`` of the ECO's sign-off
-       configuration: 246 cells added, 161 removed, frozen passed on the ECO
-       layout (run record Release 1.2 ECO run)
+       configuration: 266 cells added (264 of the patch and two driver
+       copies), 161 removed, frozen passed on the layout of release 1.2 (run
+       record Release 1.2 run; 246 added on the first patch, run record
+       Release 1.2 ECO run)
    * - 31
      - Hold repair with a margin on every endpoint buffers unchanged paths,
        since 1.1 signs off hold at +2.0 ps at FF. ``LOCKED`` holds a cell's
@@ -340,9 +342,9 @@ project's own checks. A row whose cover has not passed says so.
      - serious
      - ``dont_touch`` on every unchanged cell and net while the resizer runs,
        so the margin reaches only paths through a changed net.
-     - Goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` on the ECO
-       layout (run record Release 1.2 ECO run); no start cell was sized or
-       moved, and the hold repair inserted no buffer
+     - Goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` on the
+       layout of release 1.2 (run record Release 1.2 run); no start cell was
+       sized or moved, and the hold repair inserted no buffer
    * - 32
      - The ECO routes and fills without extraction. On 1.1 the hold gap from
        global route to extraction reached 11 ps at worst, so a patched path
@@ -351,9 +353,11 @@ project's own checks. A row whose cover has not passed says so.
      - The ECO stage extracts the routed database and times it at SS and FF;
        a path under zero is repaired and routed again before fill.
      - The ECO stage's extraction after its first route found two setup
-       misses of 10.4 and 1.6 ps at SS (row 37); hold at FF was +2.0 ps.
-       The repair and second route were not completed, so this row's cover
-       has not passed (run record Release 1.2 ECO run)
+       misses of 10.4 and 1.6 ps at SS on the first patch (row 37; run
+       record Release 1.2 ECO run). On release 1.2 it read setup +9.6 ps
+       and hold +2.0 ps, sign-off read +9.7 and +2.0 ps, and no second round
+       was needed. The second round itself has not run on any layout, so
+       that part of the fix is not covered (run record Release 1.2 run)
    * - 33
      - ``config_dropped`` meets at most 3 drop events in a cycle (port 0
        drops no configuration record), and a port 0 record dropped just
@@ -386,8 +390,11 @@ project's own checks. A row whose cover has not passed says so.
      - No register is added: a read and clear sets both the read and the
        write flag of the request, the code that neither uses. A netlist
        patch that needs a new register stops (scripts/eco_patch.py).
-     - ``[frozen]`` clock_tree, passed on the ECO layout; scripts/scan_flush
-       and scripts/scan_hops.tcl on the ECO netlist, not yet run
+     - ``[frozen]`` clock_tree, passed on the layout of release 1.2;
+       scripts/scan_flush and scripts/scan_hops.tcl on its netlist
+       (``make eco-own-checks``): both passed, with 13,798
+       leaf, 925 branch and 128 cross-branch SI hops and 128 hold buffers,
+       as on 1.1 (run record Release 1.2 run)
    * - 37
      - The patch gives the new capture enable of the request registers one
        NAND2x2 with 54 loads. After the first ECO route its slew is 278 ps,
@@ -402,9 +409,29 @@ project's own checks. A row whose cover has not passed says so.
        buffers), and ABC proves the patch again.
      - The ECO stage with that patch, run by hand on the development build:
        the extracted route has +7.3 ps of setup and +2.0 ps of hold, and
-       sign-off's slack check passed on it. Its slew still fails at 24 pins
-       of a start net to which the patch adds four loads, so this row's
-       cover has not passed (run record Release 1.2 ECO run)
+       sign-off's slack check passed on it. Its slew still failed at 24 pins
+       of two start nets to which the patch adds loads (row 38).
+       On the layout of release 1.2 the buffered nets meet setup and slew:
+       sign-off passed slack (+9.7 ps at SS) and electrical (run record
+       Release 1.2 run)
+   * - 38
+     - The patch adds four loads to ``_30557_`` and two to ``_30602_``, start
+       nets of nine loads across port 0's FIFO read mux, each driven by a
+       NAND2x1 that ``dont_touch`` holds at its size. At SS the extracted
+       slew of ``_30557_`` rises from 295 ps on 1.1 to 380 ps, and
+       ``_30602_`` reaches 333 ps: 24 pins over the limit. One buffer for the
+       new loads still left ``_30557_`` at 348 ps, loaded by the buffer's pin
+       and a rerouted branch.
+     - serious
+     - The ECO stage moves the new loads of a start net that gains two or
+       more loads and exceeds four fifths of the slew limit at the
+       placement estimate to a copy of its driver, beside it on the same
+       inputs; the start net keeps its 1.1 pins and wires.
+     - Sign-off's electrical check on the layout of release 1.2: 0 pins over
+       the limit, worst slew at SS 0.3171 ns as on 1.1; the ECO stage's own
+       report of its extracted route, 0 slew violations. With one buffer in
+       place of the copy (commit c82edc3) the check failed at 21 pins (run
+       record Release 1.2 run)
 
 Mutants caught late
 ===================

@@ -241,3 +241,26 @@ the reason.
      - 0 from the router; 0 judged deck markers
      - 9,511 (52,290 cells)
      - 15_release_1.2_eco_run.rst
+   * - release 1.2 run, first attempt: one buffer for the new loads of a
+       start net
+     - c82edc3
+     - ``make signoff``: 1.1 signed off again (PASS); ECO routed in one
+       round and signed off (FAIL: slew at SS on two start nets)
+     - +11.6 (sign-off, SS)
+     - 0
+     - +2.0 (sign-off, every mode)
+     - not measured, the ECO's incremental route reports no overflow
+     - 0 from the router; 0 judged deck markers
+     - 9,513 (52,309 cells)
+     - 16_release_1.2_run.rst
+   * - release 1.2 run of record: read and clear on the 1.1 layout
+     - 970ef8f
+     - ``make signoff``: 1.1 signed off again (PASS); ECO routed in one
+       round and signed off (SIGNOFF PASS)
+     - +9.7 (sign-off, SS)
+     - 0
+     - +2.0 (sign-off, every mode)
+     - not measured, the ECO's incremental route reports no overflow
+     - 0 from the router; 0 judged deck markers
+     - 9,513 (52,310 cells)
+     - 16_release_1.2_run.rst

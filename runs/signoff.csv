@@ -15,3 +15,19 @@ niwot_toc,setup_slack_ns,0.020324
 niwot_toc,synth_cells,48985
 niwot_toc,timed_endpoints,91740
 niwot_toc,wire_length_um,336391
+niwot_toc_read_clear,bench_fire_latency,11
+niwot_toc_read_clear,bench_fire_rate,1
+niwot_toc_read_clear,bench_update_rate,4
+niwot_toc_read_clear,cell_area_um2,9513.13
+niwot_toc_read_clear,core_area_um2,18946.4
+niwot_toc_read_clear,die_area_um2,20154.3
+niwot_toc_read_clear,excepted_endpoints,9726
+niwot_toc_read_clear,exceptions,16
+niwot_toc_read_clear,hold_slack_ns,0.002015
+niwot_toc_read_clear,max_delays_ns,5.941
+niwot_toc_read_clear,period_ns,0.94118
+niwot_toc_read_clear,power_mw,86.7982
+niwot_toc_read_clear,setup_slack_ns,0.00965
+niwot_toc_read_clear,synth_cells,48650
+niwot_toc_read_clear,timed_endpoints,91740
+niwot_toc_read_clear,wire_length_um,338558

@@ -21,17 +21,21 @@ M9 supply pins and reduced to 600 pixels with ImageMagick.
 
 | Release | Commit | Layout built by | Verdict |
 |---|---|---|---|
+| 1.2 | the commit that adds doc/release_1.2.rst as released | `make signoff` of 970ef8f, the 1.1 stages reused from 1.1's empty-folder build by content stamp (runs/16_release_1.2_run.rst) | SIGNOFF PASS (ECO configuration; 1.1 configuration again) |
 | 1.1 | a63449f | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
 | 1.0 | 43cc874 | `make signoff` of 3e4a1ec (runs/12_closure_run.rst) | SIGNOFF PASS |
 
-Release 1.1 is the current release, commit a63449f, with its release notes in doc/release_1.1.rst. It lays out the RTL, outline and testbench of 1.0 again,
+Release 1.2 is the current release, with its release
+notes in doc/release_1.2.rst: register read and clear, made as a netlist
+ECO on the layout of release 1.1. Release 1.1, commit a63449f, with its
+release notes in doc/release_1.1.rst, lays out the RTL, outline and testbench of 1.0 again,
 with the scan chains stitched along the clock tree and hold margins taken
 from measurement, and takes back the area and power of about 13,000 hold
 buffers. Release 1.0 is rebuilt by checking out its commit, 43cc874, and
 running `make signoff` in an empty build folder; its notes are
 doc/release_1.0.rst.
 
-## Release 1.2 in progress: register read and clear
+## Release 1.2: register read and clear
 
 Release 1.2 adds register read and clear (configuration sub-opcode 4 on
 port 0, Niwot-TOC interface, section Register read and clear and drop
@@ -44,25 +48,16 @@ patch, and flow/eco_read_clear.tcl applies it to 1.1's final database.
 `make signoff` signs off the 1.1 layout with `signoff/niwot_toc.toml` and,
 beside it, the ECO layout with `signoff/niwot_toc_read_clear.toml`.
 
-The ECO is not signed off. `make signoff` of commit c141a6d signed off the
-1.1 layout again (SIGNOFF PASS, with its views, own checks and fault
-cases). Its ECO stage routed the patch (246 cells added, 161 removed, no
-start cell moved, proved equal to the resynthesized RTL by ABC and by
-sign-off's equivalence), but after the first route two inputs of the
-request registers miss setup by 10.4 and 1.6 ps at SS and 24 pins exceed the
-slew limit at SS, all on one new net of 54 loads. The patch now splits such
-nets over buffers. Run by hand through the ECO stage at the end of the
-session, that patch routed with +7.3 ps of setup and +2.0 ps of hold once
-extracted, and sign-off's slack check passed on it, but 24 pins of a start
-net to which the patch adds four loads still exceed the slew limit at SS
-(the run record has the details). That first
-route's layout, filled and signed off as it stood, passed equivalence, the
-RTL match, LVS, DRC, routing, the gate-level bench and `[frozen]`, and met
-the ECO's goals (cells moved 0, added 246, removed 161, nets rerouted 748,
-cell area 9,511.1 um2, power 86.80 mW); the ECO layout's views, own checks
-and fault cases were not run. The record is
-runs/15_release_1.2_eco_run.rst, and doc/release_1.2.rst is the draft of the
-release notes.
+Release 1.2 is signed off: `make signoff` of commit 970ef8f gave
+**SIGNOFF PASS** for the ECO configuration (28 checks passed, 6 not
+applicable), with setup +9.7 ps and hold +2.0 ps at their worst corners, 0
+pins over the slew limit, 266 cells added (264 of the netlist patch and
+two copies of start drivers that take the new loads of two weak start
+nets), 161 removed, no start cell moved or resized, 785 nets rerouted and
+no clock net among those that the ECO changed. The ECO layout's hand-off views (VIEWS PASS), the project's own checks and every fault case, the patch proof's among them, passed in the same run. The same run signed off the 1.1 layout again. The
+record is runs/16_release_1.2_run.rst, with the ECO layout's picture
+(runs/route_1.2.png, the added cells ringed), and the release notes are
+doc/release_1.2.rst.
 
 ## Targets of release 1.1
 
@@ -117,20 +112,32 @@ runs/index.rst lists every run, and runs/signoff.csv holds the figures that
 
 ## Status
 
-Closed: every check of the sign-off command passes on the layout of
-release 1.1, and every target of the release is met; `make signoff` of
-commit c141a6d passed it again (runs/15_release_1.2_eco_run.rst). So do the hand-off views, the project's own checks and their fault cases, in the same `make signoff`. The
-figures that rest on the register file's typical-only model (its power, the
-IR drop and the timing of paths that touch it) are estimates.
+Closed: every check of the sign-off command passes on the ECO layout of
+release 1.2 and on the layout of release 1.1, both in `make signoff` of
+commit 970ef8f (runs/16_release_1.2_run.rst), and every goal of both
+configurations is met. The ECO layout's hand-off views (VIEWS PASS), the project's own checks and every fault case, the patch proof's among them, passed in the same run. The figures that rest on the register
+file's typical-only model (its power, the IR drop and the timing of paths
+that touch it) are estimates. The tables above are release 1.1's; release
+1.2's figures are in its notes and run record, and its targets are the
+ECO's goals (cells moved 0, added at most 400, removed at most 200, nets
+rerouted at most 2,000, cell area at most 9,600 um2, power at most 87.7
+mW: 0, 266, 161, 785, 9,513.1 um2, 86.80 mW).
 
-Open:
+Open from release 1.2, and left as they are:
 
-- Release 1.2 (register read and clear) is not signed off: its ECO layout
-  misses setup by 10.4 ps and the slew limit at 24 pins at SS on one new
-  net, the fix is in the patch but not laid out, and the ECO layout's
-  views, own checks and fault cases have not run (section Release 1.2 in
-  progress). The ECO's route costs about 70 minutes, because the router's
-  incremental mode visits the whole die in its first two passes.
+- The ECO's route costs over an hour however few nets change, because the
+  router's incremental mode visits the whole die in its first two passes
+  (77.6 minutes here, with the 1.1 sign-off sharing the machine).
+- The ECO stage's second round (repair and route again when the extracted
+  route is under zero) has not run on any layout.
+- The copy of a start driver for new loads rests on the two nets of this
+  patch; start nets with one new load are left to sign-off's electrical
+  check, which passed.
+- The ECO stage's incremental global routes write congestion reports
+  under garbage names into the working folder, although every call names
+  its report; they are not part of the results and are deleted by hand.
+- A `make signoff` of the ECO from an empty build folder was not run; the
+  1.1 stages came from release 1.1's empty-folder build by content stamp.
 
 Open from release 1.1, and left as they are:
 

@@ -21,11 +21,11 @@ M9 supply pins and reduced to 600 pixels with ImageMagick.
 
 | Release | Commit | Layout built by | Verdict |
 |---|---|---|---|
-| 1.2 | the commit that adds doc/release_1.2.rst as released | `make signoff` of 970ef8f, the 1.1 stages reused from 1.1's empty-folder build by content stamp (runs/16_release_1.2_run.rst) | SIGNOFF PASS (ECO configuration; 1.1 configuration again) |
+| 1.2 | 0fbfe25 | `make signoff` of 970ef8f, the 1.1 stages reused from 1.1's empty-folder build by content stamp (runs/16_release_1.2_run.rst) | SIGNOFF PASS (ECO configuration; 1.1 configuration again) |
 | 1.1 | a63449f | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
 | 1.0 | 43cc874 | `make signoff` of 3e4a1ec (runs/12_closure_run.rst) | SIGNOFF PASS |
 
-Release 1.2 is the current release, with its release
+Release 1.2 is the current release, commit 0fbfe25, with its release
 notes in doc/release_1.2.rst: register read and clear, made as a netlist
 ECO on the layout of release 1.1. Release 1.1, commit a63449f, with its
 release notes in doc/release_1.1.rst, lays out the RTL, outline and testbench of 1.0 again,

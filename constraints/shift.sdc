@@ -1,7 +1,15 @@
 # shift mode, with scan_clk through both controllers' muxes
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# test_mode high and each controller's mux select held high select scan_clk. scan_en is left
+# free: held at 1 it would hold every storage gate's test enable at 1, and OpenSTA passes no
+# clock edge through a clock gate whose test enable is constant 1. With scan_en free the
+# functional paths are timed on scan_clk too.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_pins {u_cclk_occ.u_mux.u_select_inv/A u_cclk_occ.u_mux.u_mux/B2 u_pclk_occ.u_mux.u_select_inv/A u_pclk_occ.u_mux.u_mux/B2}]
 
 source constraints/common.sdc
+
+# scan_en, switched by the tester while scan_clk is low
+set_input_delay 500 -clock scan_clk -clock_fall [get_ports scan_en]
 
 # functional ports, applied and strobed by the tester like the scan ports
 set port_inputs [get_ports {p*_rx_data* p*_rx_valid p*_fire_ready}]

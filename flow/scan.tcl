@@ -1,6 +1,6 @@
 # the clock controllers and the reset synchronizers keep plain flops
 proc kept_out_of_scan {name} {
-  foreach pattern {u_cclk_occ.* u_pclk_occ.* u_cclk_rst_sync.* u_pclk_rst_sync.*} {
+  foreach pattern {u_cclk_occ.* u_pclk_occ.* u_cclk_rst_sync.* u_pclk_rst_sync.* u_ingress*.u_core_rst_sync.*} {
     if {[string match $pattern $name]} {
       return 1
     }

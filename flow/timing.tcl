@@ -3,11 +3,6 @@ source [file dirname [info script]]/common.tcl
 set mode $::env(MODE)
 load_design $::env(CHECKPOINT) constraints/$mode.sdc
 
-# The controller gate's enable is held at 1 in func, and OpenSTA then passes no clock
-# edge through it. Func is timed here with scan_en alone holding the muxes on the PLL clocks.
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports test_mode]
-}
 estimate_parasitics -placement
 
 # worst and total slack per capture clock

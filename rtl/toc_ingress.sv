@@ -35,6 +35,7 @@ module toc_ingress #(
   logic [4:0]  held;
   logic [5:0]  committed;
   logic        give;
+  logic        core_run;
   logic [7:0]  no_credit_count;
   logic [7:0]  no_credit_next;
 
@@ -70,13 +71,25 @@ module toc_ingress #(
     rx_valid_pin <= rx_valid;
   end
 
+  // core reset on the port side
+  // core_run falls as soon as c_rst_n does and rises two pclk edges after its release, so
+  // rx_ready and rx_credit are low from the first pclk edge of a core reset.
+  toc_reset_sync u_core_rst_sync (
+    .clk      (pclk),
+    .rst_n_in (c_rst_n),
+    .rst_n    (core_run)
+  );
+
   // handshake and credits
+  // held counts a credit from the edge that ends its pulse, so a transfer is judged against
+  // the credits whose pulses came before it or in its own cycle. The pulse still on the pins
+  // counts into committed.
   assign transfer = rx_valid_pin && ready_seen;
   assign has_credit = (held != 5'd0);
   assign accept = transfer && has_credit;
   assign refused = transfer && !has_credit;
-  assign committed = {1'b0, held} + {1'b0, occupancy};
-  assign give = write_run && (committed < {1'b0, CREDITS});
+  assign committed = {1'b0, held} + {5'd0, rx_credit} + {1'b0, occupancy};
+  assign give = write_run && core_run && (committed < {1'b0, CREDITS});
   assign no_credit_next = no_credit_count + 8'd1;
 
   always_ff @(posedge pclk) begin
@@ -86,10 +99,10 @@ module toc_ingress #(
       rx_credit <= 1'b0;
       held <= '0;
     end else begin
-      rx_ready <= write_run;
+      rx_ready <= write_run && core_run;
       ready_seen <= rx_ready;
       rx_credit <= give;
-      held <= held + {4'd0, give} - {4'd0, accept};
+      held <= held + {4'd0, rx_credit} - {4'd0, accept};
     end
   end
 
@@ -137,9 +150,11 @@ module toc_ingress #(
   assign is_config = (opcode == 3'd4);
   assign is_reserved = (opcode == 3'd5) || (opcode == 3'd6) || (opcode == 3'd7);
   assign to_staging = is_update || (CONFIG_PORT && is_config && (sub_opcode < 4'd2));
-  assign to_block = CONFIG_PORT && is_config && ((sub_opcode == 4'd2) || (sub_opcode == 4'd3));
+  // register read, register write and register read and clear go to the block
+  assign to_block = CONFIG_PORT && is_config
+                    && ((sub_opcode == 4'd2) || (sub_opcode == 4'd3) || (sub_opcode == 4'd4));
   assign config_drop = !CONFIG_PORT && is_config;
-  assign reserved_drop = is_reserved || (is_config && (sub_opcode >= 4'd4));
+  assign reserved_drop = is_reserved || (is_config && (sub_opcode >= 4'd5));
   assign discard = is_idle || config_drop || reserved_drop;
 
   // fifo pop

@@ -1,5 +1,7 @@
+# The design is the copy that `make src` writes under build/design: the RTL and model of the
+# project with the frozen bench and cases of release 1.1 and the patches in bench/.
 include = "signoff/niwot_toc.limits.toml"
-design = "design.json"
+design = "build/design/design.json"
 patience = 4
 
 [vars]
@@ -28,7 +30,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [power]
 mode = "func"
-workload = "test=workload"
+# the run's name carries the copy's case folder
+workload = "test=workload,cases=cases"
 
 # feed points, one for each bump of the parent
 # The bumps stand on a 25 um checkerboard that alternates VDD and VSS, so each rail has a bump
@@ -79,6 +82,11 @@ from = ["pclk_rst_n"]
 reason = "asynchronous port reset pin, released through toc_reset_sync on the pclk tree"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_cclk_rst_sync.rst_n_reg"]
+reason = "the synchronized core reset, asserted with cclk_rst_n, clears each port's toc_reset_sync on the pclk tree, which releases it on pclk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["test_cap_req"]
 reason = "tester pin, asynchronous to both PLL clocks, synchronized in each clock controller"
@@ -95,6 +103,11 @@ reason = "FIFO words, read only once the synchronized write pointer covers them"
 
 [[crossing]]
 scheme = "static"
+from = ["test_mode"]
+reason = "set before the PLL clocks run and held for the whole mode; shift and capture hold it at 1"
+
+[[crossing]]
+scheme = "static"
 from = ["test_cap_domain"]
 reason = "selects the capture domain for a whole pattern and is set before test_cap_req rises"
 
@@ -105,11 +118,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop but the controllers' and the reset synchronizers' for a scan flop, stitches eight chains by location after global placement, and stitches them again in clock tree order once the tree is built"
 
-# goals of release 1.1, against release 1.0's figures (cell area 10,474.6 um2, 87.12 mW)
+# goals of release 1.3, against release 1.2's figures (cell area 9,513.1 um2, 86.80 mW)
 [[goal]]
 figure = "cell_area_um2"
-max = 9900
+max = 9600
 
 [[goal]]
 figure = "power_mw"
-max = 87.1
+max = 87.7

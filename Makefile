@@ -85,7 +85,7 @@ ci-flow: floorplan
 	# STA-1111 is the kit's fast and slow Liberty differing in a few arcs, not a constraint
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW_OUT)/logs/*.log | grep -v 'STA-1111'
 
-ci-early:
+ci-early: src
 	signoff run signoff/niwot_toc.toml --early $(FLOW_OUT)/3_1_global.odb
 
 ci-floorplan:
@@ -145,12 +145,11 @@ signoff: final src
 # the copy's model writes.
 DESIGN_COPY = build/design
 BENCH_PATCHES = bench/read_clear.patch bench/credit_and_core_reset.patch
-BENCH_TESTS = credit_edge reset_core_busy
 
 src:
 	@rm -rf $(DESIGN_COPY) && mkdir -p $(DESIGN_COPY)/src
 	@cp -r rtl tb model $(DESIGN_COPY)/src/
 	@for patch in $(BENCH_PATCHES); do patch -s -d $(DESIGN_COPY)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@mkdir -p $(DESIGN_COPY)/src/cases && python3 $(DESIGN_COPY)/src/model/toc_model.py --write $(DESIGN_COPY)/src/cases > $(DESIGN_COPY)/cases.log
-	@python3 scripts/copy_design.py design.json $(DESIGN_COPY)/src $(BENCH_TESTS) > $(DESIGN_COPY)/design.json
+	@python3 scripts/copy_design.py design.json $(DESIGN_COPY)/src > $(DESIGN_COPY)/design.json
 	@echo "src: $(DESIGN_COPY)/src patched, $$(ls $(DESIGN_COPY)/src/cases | wc -l) cases written"

@@ -8,8 +8,8 @@ set_case_analysis 1 [get_pins {u_cclk_occ.u_mux.u_select_inv/A u_cclk_occ.u_mux.
 
 source constraints/common.sdc
 
-# scan_en, switched by the tester while scan_clk is low
-set_input_delay 500 -clock scan_clk -clock_fall [get_ports scan_en]
+# scan_en, applied by the tester like the scan data
+set_input_delay 2500 {*}$scan_outside [get_ports scan_en]
 
 # functional ports, applied and strobed by the tester like the scan ports
 set port_inputs [get_ports {p*_rx_data* p*_rx_valid p*_fire_ready}]
@@ -17,3 +17,8 @@ set port_outputs [get_ports {p*_rx_ready p*_rx_credit p*_fire_data* p*_fire_vali
 set_input_delay 2500 {*}$scan_outside $port_inputs
 set_output_delay -max 2500 {*}$scan_outside $port_outputs
 set_output_delay -min 0 {*}$scan_outside $port_outputs
+
+# scan_en also reaches each controller's synchronizer on its PLL clock, which takes it like an
+# asynchronous input
+set_max_delay 941 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {cclk pclk}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {cclk pclk}]

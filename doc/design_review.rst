@@ -195,8 +195,16 @@ project's own checks. A row whose cover has not passed says so.
        behind it is in reset.
      - serious
      - ``pN_rx_ready`` added, high only while the FIFO write side is
-       running.
-     - ``+test=reset_core``, ``+test=reset_port``, with an access in the
+       running. Each port also takes the core reset through a
+       ``toc_reset_sync`` on pclk (merged by synthesis into
+       ``u_ingress3.u_core_rst_sync``), which holds ``pN_rx_ready`` and
+       ``pN_rx_credit`` low from the first pclk edge after ``cclk_rst_n``
+       falls. A record transferred at that edge is discarded and its credit
+       counts as spent, and a transfer is judged only against credits whose
+       pulse has reached the pins by its cycle.
+     - ``+test=reset_core``, which ends with 40 core resets while every
+       port sends, and ``+test=errors``, which ends with transfers on both
+       sides of a credit pulse; ``+test=reset_port``, with an access in the
        first cycle after reset
    * - 20
      - At the forward select in B2 the updates at distances 3 and 4 have

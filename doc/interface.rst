@@ -9,6 +9,21 @@ sends 32-bit firing records with valid and ready. Configuration arrives
 in-band on port 0, and register responses return on the firing stream of
 port 0.
 
+Changes in release 1.3
+======================
+
+Release 1.3 changes two rules at the ports. Every other rule is as in
+release 1.2.
+
+* A transfer is judged only against credits whose ``pN_rx_credit`` pulse
+  has reached the pins by the transfer's cycle (section Credits). In release
+  1.2 a transfer in the cycle before a credit pulse was taken with that
+  credit, and the next transfer was then dropped as one without credit.
+* ``pN_rx_ready`` and ``pN_rx_credit`` fall at the first pclk edge after
+  ``cclk_rst_n`` falls (section Transfers during reset). In release 1.2 they
+  stayed high for up to five pclk edges, and the records transferred then
+  were lost with their credits spent.
+
 Changes in release 1.2
 ======================
 
@@ -82,7 +97,8 @@ counted, and the sender keeps the record.
 
 ``pN_rx_ready`` is high while the write side of the ingress FIFO is running,
 which requires the core to be ready and no flush to be in progress. It falls
-during either reset and rises again when the port is back in service.
+at the first pclk edge after either reset pin falls and rises again when the
+port is back in service.
 
 Credits
 -------
@@ -92,8 +108,10 @@ cycle with ``pN_rx_credit`` high and spends one for each transfer. Every
 transferred record spends a credit, including idle records and records that
 are later dropped.
 
-* The block counts the credits that the sender holds (0 to 16). Only
-  ``pclk_rst_n`` clears this count.
+* The block counts the credits that the sender holds (0 to 16). A transfer
+  is judged only against credits whose ``pN_rx_credit`` pulse has reached the
+  pins by the transfer's cycle. A credit pulse in the same cycle as a transfer
+  counts before it. Only ``pclk_rst_n`` clears this count.
 * The block pulses ``pN_rx_credit`` for one cycle per credit, at most once per
   cycle, while ``pN_rx_ready`` is high and the held credits plus the FIFO
   occupancy are below 16. The held credits and the FIFO occupancy together
@@ -104,14 +122,17 @@ are later dropped.
 * A transfer while the sender holds no credit (by the count of the block) is
   dropped and counted in ``no_credit_dropped`` of the port. The count of held
   credits stays at zero.
-* A record transferred while a reset reaches the write side is discarded,
-  and its credit counts as spent. The credit rule returns it after the
-  flush, so the count of held credits stays exact.
+* A record transferred at the first pclk edge after ``cclk_rst_n`` falls is
+  discarded, and its credit counts as spent. The credit rule returns it after
+  the flush, so the count of held credits stays exact.
 
 Inside the block a credit comes back at most 8 pclk cycles after the record
 was taken, while the staging buffer of its bank has room. A sender whose own
 path from ``pN_rx_credit`` to the next record at ``pN_rx_valid`` takes at
-most 8 pclk cycles can send one record per pclk cycle.
+most 8 pclk cycles can send one record per pclk cycle while the staging
+buffers of the banks that it sends to have room. With uniformly random
+counter IDs at full rate on all four ports, such a sender gets about 0.99
+records per pclk cycle.
 
 Egress
 ------
@@ -134,14 +155,16 @@ Records
 Ingress record
 --------------
 
-=======  ==================  =====================================================================
+=======  ==================  =====================================================================================
 Bits     Field               Use
-=======  ==================  =====================================================================
+=======  ==================  =====================================================================================
 [63:61]  Opcode              See the opcode table
-[60:52]  Counter ID          Bank ``ID[1:0]``, row ``ID[8:2]``, register address ``ID[3:0]``
+[60:52]  Counter ID          Bank ``ID[1:0]``, row ``ID[8:2]``, register address ``ID[3:0]`` (``ID[8:4]`` ignored)
 [51:48]  Mask or sub-opcode  Port mask of an arm (bit N for port N), or configuration sub-opcode
 [47:0]   Operand             Increment, threshold, counter value or register data
-=======  ==================  =====================================================================
+=======  ==================  =====================================================================================
+
+Fields that a record does not use are ignored.
 
 .. table:: Opcodes
 
@@ -305,7 +328,8 @@ several drop events of one register fall in one cclk cycle, each is counted,
 and a register can advance by up to 4 in a cycle.
 
 ``no_credit_dropped`` is counted in pclk as a Gray code and synchronized
-into cclk. A read returns the count of a few cycles before. From the
+into cclk. A read includes every transfer without credit made at least one
+pclk cycle before the read itself was transferred. From the
 assertion of ``pclk_rst_n`` until 4 cclk cycles after the count has been
 cleared, a read of registers 2 to 5 may return any value, because the reset
 changes the Gray count by more than one bit at once.
@@ -328,8 +352,9 @@ When the staging heads of several ports hold increments to one counter, and
 the head chosen by rotating priority is an increment, the increments are
 merged into one update. The result is the same as the records applied one
 after another in any order. The event crosses at most once, and the update
-gives at most one firing with one sequence number. When the chosen head is an
-arm, a counter write or a disarm, it is issued alone and the increments
+gives at most one firing with one sequence number. Increments from all four
+ports to one counter are taken at the full port rate. When the chosen head is
+an arm, a counter write or a disarm, it is issued alone and the increments
 follow in later cycles. Between an increment and another kind of record on
 the same counter from another port the order is free.
 
@@ -433,7 +458,8 @@ cycle, lands in the request's own cycle: it is not in the response and
 stays in the register after the clear. When the read and clear waits at
 the head (for the staging buffers or for an earlier response), the drop
 lands before the request's cycle and is in its response. The drops of
-ports 1 to 3 are asynchronous to port 0, and either case can meet them.
+ports 1 to 3 are asynchronous to port 0, and either case can meet them. A
+register read returns the value before its cycle in the same way.
 
 Different counters in one bank
 ------------------------------
@@ -484,37 +510,46 @@ A crossing in this time still clears the armed bit and takes its sequence
 number, so its firing is lost and all ports see the same gap.
 
 After ``cclk_rst_n`` the block clears both RAMs of each bank in 128 cclk
-cycles before the ports return to service, about 140 cclk cycles after the
-release. After ``pclk_rst_n`` alone the ports return to service once the
-FIFO flush handshake has finished. Each reset pin must be held low for at
-least the minimum length given in the Niwot-TOC specification, section
-Resets and crossings. The outcomes above hold for resets of that length or
-longer, in either order and overlapping in any way.
+cycles before the ports return to service. After ``pclk_rst_n`` alone the
+ports return to service once the FIFO flush handshake has finished. Each
+reset pin must be held low for at least the minimum length given in the
+Niwot-TOC specification, section Resets and crossings. The outcomes above
+hold for resets of that length or longer, in either order and overlapping in
+any way.
 
 A port is back in service when ``pN_rx_ready`` rises, and no
 ``pN_rx_credit`` comes before it. The table gives, for every port, the
-least time from the rise of a reset pin, counted in rising pclk edges after
-it. ``pN_rx_ready`` and ``pN_rx_credit`` rise at the edge given or later,
-and are low before it. Each synchronizer on the way can take a cycle more
-to resolve, so only this minimum is specified. The steps behind it are
-given in the Niwot-TOC specification, section Resets and crossings.
+least and the greatest time from the rise of a reset pin, counted in rising
+pclk edges after it. ``pN_rx_ready`` rises at an edge between the two and
+is low before it. The first ``pN_rx_credit`` rises at the same edge, unless
+the sender still holds all 16 credits. The greatest time takes every
+synchronizer on the way one edge late and each crossing between the clocks
+at its worst phase, with both clocks running. The steps behind both are
+given in the Niwot-TOC specification, section Return to service.
 
-.. list-table:: Least time to service after a reset
+.. list-table:: Time to service after a reset
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 20 36 22 22
 
    * - Reset
      - Least time to ``pN_rx_ready`` and the first ``pN_rx_credit``
-     - At 941.18 ps and 1280 ps
+     - Least at 941.18 ps and 1280 ps
+     - Greatest at 941.18 ps and 1280 ps
    * - ``pclk_rst_n`` alone
      - 12 pclk edges
      - 12 pclk edges
+     - 15 pclk edges
    * - ``cclk_rst_n`` alone
      - The fourth pclk edge after 134 cclk periods
      - 102 pclk edges
+     - 105 pclk edges
    * - Both together
      - The later of the two
      - 102 pclk edges
+     - 105 pclk edges
+
+After ``pclk_rst_n`` alone, ``pN_fire_valid`` can rise from the 11th pclk
+edge after the release, before ``pN_rx_ready``.
 
 The block ends the flush of a port reset only after the cclk side has
 answered it. A port reset applied while the cclk tree is stopped, as in a
@@ -527,16 +562,18 @@ Transfers during reset
 
 No port accepts or sends a transfer while the logic behind it is in reset.
 
-* While ``pclk_rst_n`` is asserted, ``pN_rx_ready``, ``pN_rx_credit`` and
-  ``pN_fire_valid`` are low and all port inputs are ignored.
-* The pclk side learns of ``cclk_rst_n`` through the FIFO handshake.
-  ``pN_rx_ready`` and ``pN_fire_valid`` fall within 6 pclk cycles after
-  ``cclk_rst_n`` falls and stay low, with no credit returned, until the core
-  is ready and the handshake has finished.
-* Transfers in the pclk cycles after ``cclk_rst_n`` falls and before
-  ``pN_rx_ready`` falls are still accepted and spend their credits. The
-  records are then discarded with the core state, and the count of held
-  credits stays exact.
+* ``pN_rx_ready``, ``pN_rx_credit`` and ``pN_fire_valid`` fall at the first
+  pclk edge after ``pclk_rst_n`` falls and stay low while it is asserted, and
+  the port inputs are ignored from that edge on. A firing taken at that edge
+  has been delivered, and a record offered there is not taken.
+* ``pN_rx_ready`` and ``pN_rx_credit`` also fall at the first pclk edge
+  after ``cclk_rst_n`` falls, and stay low until the port is back in
+  service. A record transferred at that edge, which the pins still show as a
+  transfer, is discarded (section Credits). Records offered later wait at
+  the sender and are applied after the reset.
+* The pclk side of each firing queue learns of ``cclk_rst_n`` through the
+  FIFO handshake, and ``pN_fire_valid`` falls within 6 pclk cycles after
+  ``cclk_rst_n`` falls. A firing transferred before then has been delivered.
 * A record offered while ``pN_rx_ready`` is low is not taken, spends no
   credit and is not counted.
 * In the first cycles after either reset ends, ``pN_rx_ready`` is still low,
@@ -586,10 +623,12 @@ faster than its period to keep the backlog standing.
    ``+test=arm``           Re-arm by another port after a firing, fire at once, disarm, counter write
    ``+test=reset_core``    ``cclk_rst_n`` alone in mid-traffic, at the minimum length, in each cycle of a
                            transfer between clocks, with an access in the first cycle after, and with cclk
-                           captures during the memory clear
+                           captures during the memory clear; in release 1.3 also 40 core resets while
+                           every port sends in every cycle, at phases swept over a pclk cycle
    ``+test=reset_port``    ``pclk_rst_n`` alone, the same cases, and once with the cclk tree stopped
    ``+test=reset_both``    Both resets together from a random start state, at the minimum length
    ``+test=errors``        Configuration on ports 1 to 3, reserved opcodes, no-credit drops, register
                            read and write, firing queue back-pressure; in release 1.2 also register
-                           read and clear against 0 to 4 drop events of its cycle
+                           read and clear against 0 to 4 drop events of its cycle; in release 1.3 also
+                           transfers in the cycle before a credit pulse and in the pulse's own cycle
    ======================  ===========================================================================

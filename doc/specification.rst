@@ -67,7 +67,9 @@ A record takes the following path:
      - ``toc_occ`` (``u_cclk_occ``, ``u_pclk_occ``)
      - PLL clock gate, scan clock mux, capture pulse pair
    * - Reset synchronizers
-     - ``toc_reset_sync`` (``u_cclk_rst_sync``, ``u_pclk_rst_sync``)
+     - ``toc_reset_sync`` (``u_cclk_rst_sync``, ``u_pclk_rst_sync``, and
+       ``u_core_rst_sync`` in each ingress, merged by synthesis into
+       ``u_ingress3.u_core_rst_sync``)
      - Asynchronous assertion, synchronous release
 
 The top module is ``niwot_toc`` with the parameter ``FIRE_QUEUE_DEPTH``
@@ -150,8 +152,9 @@ buffer of the bank of the record. Each port has four staging buffers of two
 entries, one per bank, and a record is popped only when the buffer of its
 bank holds fewer than two records. The count of the buffer is registered, so
 no path runs from the bank arbitration back to the FIFO pop. Staging removes
-head-of-line blocking between banks. Order is kept per bank, and therefore
-per counter.
+head-of-line blocking between banks until the buffer of one bank is full. A
+record at the FIFO head for that bank then holds up the records behind it.
+Order is kept per bank, and therefore per counter.
 
 Idle records are discarded at the pop. Records with a reserved opcode or
 sub-opcode, and configuration records on ports 1 to 3, are dropped and
@@ -169,10 +172,15 @@ place of the sum with them.
 
 The credit rule of the ports is given in the Niwot-TOC interface, section
 Credits. The pclk side keeps it with a count of the credits that the sender
-holds, which only ``pclk_rst_n`` clears. A credit is returned while the FIFO
-write side is running and the held credits plus the FIFO occupancy seen by
-the write side are below 16. The same rule returns 16 credits after
-``pclk_rst_n`` and 16 minus the held credits after ``cclk_rst_n`` alone.
+holds, which only ``pclk_rst_n`` clears. The count takes a credit at the pclk
+edge that ends its pulse on ``pN_rx_credit``, so a transfer is judged only
+against the credits whose pulses have reached the pins by its cycle. A
+credit is returned while the FIFO write side is running, the pclk copy of
+the core reset is released, and the held credits, the pulse on the pins and
+the FIFO occupancy seen by the write side are below 16 together. The held
+credits and the FIFO occupancy therefore never exceed 16. The same rule
+returns 16 credits after ``pclk_rst_n`` and 16 minus the held credits after
+``cclk_rst_n`` alone.
 
 Crossbar
 --------
@@ -507,6 +515,7 @@ Crossings
    ``no_credit_gray``, four 8-bit counts  pclk to cclk            Gray count, two-flop ``toc_sync``
    ``test_cap_req``, ``scan_en``          pin to each PLL domain  Two-flop ``toc_sync`` in ``toc_occ``
    ``cclk_rst_n``, ``pclk_rst_n``         pin to own domain       ``toc_reset_sync``
+   Synchronized core reset ``c_rst_n``    cclk to pclk            ``toc_reset_sync`` in each ingress
    =====================================  ======================  ================================================
 
 In func and capture the crossing paths are bounded by
@@ -524,10 +533,17 @@ Reset synchronizers
 ``cclk_rst_n`` and ``pclk_rst_n`` are active low. Each is asserted
 asynchronously and released through a ``toc_reset_sync`` of two flops
 clocked by the tree clock of its domain, at the output of the clock
-controller. These are the only flops with an asynchronous reset, because the
-ASAP7 scan flops have none. Every other flop has a synchronous reset or
-none. The other domain learns of a reset only through the FIFO flush
-handshake. At power-up both resets must be asserted.
+controller. Each ingress also passes the synchronized core reset through a
+``toc_reset_sync`` of its own on pclk (``u_core_rst_sync``). It is asserted
+together with the core reset and released two pclk edges after the cclk
+side, and synthesis merges the four identical copies into one pair of flops,
+``u_ingress3.u_core_rst_sync``. The flops of these synchronizers are the
+only ones with an asynchronous reset, because the ASAP7 scan flops have
+none, and they stay out of the scan chains. Every other flop has a
+synchronous reset or none. The pclk side of the ports learns of a core reset
+directly through its synchronizer. Otherwise the other domain learns of a
+reset only through the FIFO flush handshake. At power-up both resets must be
+asserted.
 
 Port reset
 ----------
@@ -552,19 +568,20 @@ Core reset
 sequencer, block registers and the cclk sides of the FIFOs. The sequence
 number restarts at 0, and the banks clear both RAMs in 128 cycles before
 ``core_ready`` is set. The cclk side of each ingress FIFO is held in reset
-until ``core_ready``. Through the handshake the pclk sides flush, so
-``pN_rx_ready`` and ``pN_fire_valid`` fall and credits are withheld until
-the core is ready. The held-credit counts survive, and the ports then return
-16 minus the held credits.
+until ``core_ready``. Through the handshake the pclk sides flush, and
+credits are withheld until the core is ready. The held-credit counts
+survive, and the ports then return 16 minus the held credits.
 
-The pclk side learns of the core reset only through the hold flag of the
-cclk side. Records transferred in the first few pclk cycles after
-``cclk_rst_n`` falls, before ``pN_rx_ready`` falls, are therefore still
-accepted and spend their credits, and they are discarded with the core
-state. The held-credit count stays exact, because the flush leaves the FIFO
-empty and the credit rule then returns exactly the credits that the sender
-does not hold. A firing waiting in the egress register is withdrawn when the
-pclk side of its queue flushes.
+``pN_rx_ready`` and ``pN_rx_credit`` are gated by the pclk copy of the core
+reset, so they are low from the first pclk edge after ``cclk_rst_n`` falls
+until the port is back in service, as after ``pclk_rst_n``. A record
+transferred at that first edge, which the pins still show as a transfer, is
+discarded and its credit counts as spent. The held-credit count stays exact,
+because the flush leaves the FIFO empty and the credit rule then returns
+exactly the credits that the sender does not hold. Records offered later
+wait at the sender and are applied after the reset. The firing queues learn
+of the core reset through the handshake, and a firing waiting in the egress
+register is withdrawn when the pclk side of its queue flushes.
 
 Both resets
 -----------
@@ -654,11 +671,12 @@ Return to service
 
 A port is back in service when ``pN_rx_ready`` rises. ``pN_rx_ready`` and
 ``pN_rx_credit`` are registers loaded from the RUN state of the write side
-of the ingress FIFO (``pN_rx_credit`` also from the credit rule), so both
-rise one pclk edge after the write side returns to RUN, and a credit never
-comes before ``pN_rx_ready``. The least time from the release of a reset
-pin follows from the steps of the flush handshake with every synchronizer
-at its shortest. Edge n below is the n-th rising edge of a clock after the
+of the ingress FIFO and from the pclk copy of the core reset
+(``pN_rx_credit`` also from the credit rule), so both rise one pclk edge
+after the later of the two, and a credit never comes before
+``pN_rx_ready``. The least time from the release of a reset pin follows
+from the steps of the flush handshake with every synchronizer at its
+shortest. Edge n below is the n-th rising edge of a clock after the
 pin rises.
 
 .. table:: Least release after ``pclk_rst_n`` alone
@@ -699,13 +717,60 @@ synchronizer takes the low ``r_hold`` at edge 9 at the earliest.
 The read side sets its cleared flag while the write side answers the core
 reset with ``w_hold``, and keeps it through its reset. ``w_hold`` has been
 low again for many cycles when the count ends. The cclk edge 135 comes at
-least 134 cclk periods (126.12 ns) after the release. The first pclk edge after it is therefore
-edge 99 at the earliest (99 x 1.28 ns = 126.72 ns), and ``pN_rx_ready``
-rises at pclk edge 102 at the earliest. When both resets are released
-together, both chains must complete, and the later bound of 102 pclk edges
-holds. Each synchronizer can take one edge more to resolve, and the phase
-between the clocks adds up to one edge at each crossing, so only these
-least times are specified.
+least 134 cclk periods (126.12 ns) after the release. The first pclk edge
+after it is therefore edge 99 at the earliest (99 x 1.28 ns = 126.72 ns),
+and ``pN_rx_ready`` rises at pclk edge 102 at the earliest. When both resets
+are released together, both chains must complete, and the later bound of
+102 pclk edges holds.
+
+The greatest time follows from the same steps with every synchronizer one
+edge late and each crossing at its worst phase, where the first edge of the
+receiving clock comes a full period after the change.
+
+.. table:: Greatest release after ``pclk_rst_n`` alone
+
+   =============================================================  =============================
+   Step                                                           pclk edge
+   =============================================================  =============================
+   ``toc_reset_sync`` releases the side reset                     3
+   Write side sets its cleared flag (``r_hold`` is high)          4
+   Settle count 1, 2 and 3                                        5 to 7
+   ``w_hold`` dropped                                             8
+   Read side sees ``w_hold`` low and drops ``r_hold``             fourth cclk edge after edge 8
+   Write side sees ``r_hold`` low                                 13
+   Write side returns to RUN                                      14
+   ``pN_rx_ready`` and the first ``pN_rx_credit`` rise            15
+   =============================================================  =============================
+
+The fourth cclk edge after pclk edge 8 comes at most four cclk periods
+(3.76 ns) later, before pclk edge 11 (3.84 ns after edge 8). The first stage
+of the pclk synchronizer takes the low ``r_hold`` at edge 11, and one edge
+late the write side sees it at edge 13.
+
+.. table:: Greatest release after ``cclk_rst_n`` alone
+
+   =============================================================  ====================================
+   Step                                                           Edge
+   =============================================================  ====================================
+   ``toc_reset_sync`` releases ``c_rst_n``                        cclk 3
+   Memory clear, one row of each RAM per edge                     cclk 4 to 131
+   ``clear_done`` set with the last row                           cclk 131
+   ``core_ready`` registered                                      cclk 132
+   Ingress read side settle count 1, 2 and 3                      cclk 133 to 135
+   ``r_hold`` dropped, read side in RUN                           cclk 136
+   Write side sees ``r_hold`` low                                 third pclk edge after cclk edge 136
+   Write side returns to RUN                                      fourth pclk edge after it
+   ``pN_rx_ready`` and the first ``pN_rx_credit`` rise            fifth pclk edge after it
+   =============================================================  ====================================
+
+The cclk edge 136 comes at most 136 cclk periods (128.00 ns) after the
+release, which is 100 pclk periods. The first pclk edge after it is
+therefore edge 101 at the latest, and ``pN_rx_ready`` rises at pclk edge 105
+at the latest. When both resets are released together, the pclk side has
+finished its part by pclk edge 8 and waits for ``r_hold``, so the bound of
+105 pclk edges holds as well. The pclk copy of the core reset takes
+``c_rst_n`` from cclk edge 3 and is released by pclk edge 6 at the latest,
+so it never decides the time to service.
 
 Clocks
 ======
@@ -809,22 +874,36 @@ Modes
 
 All three clocks are created in all three modes, each on its own port under
 its own name (cclk 941.18 ps, pclk 1280 ps, scan_clk 10 ns). The controller
-flops are thus always clocked. Case analysis on ``test_mode`` and
-``scan_en`` decides which clock reaches each tree. No generated clock reuses
-these names. Capture closes at full frequency at SS and FF, one domain at a
-time.
+flops are thus always clocked. No generated clock reuses these names.
+Capture closes at full frequency at SS and FF, one domain at a time.
+
+The constraints select the clock of each tree by holding the select of each
+controller's clock mux, and never hold a clock gate's enable or test enable
+at 1, because OpenSTA passes no clock edge through a clock gate whose
+enable or test enable is constant 1. Func holds ``scan_en`` at 0, which
+keeps both muxes on the PLL clocks and every storage gate's test enable
+low, and leaves ``test_mode`` free. Because ``test_mode`` is static in the
+mode, its paths are bounded by ``set_max_delay 941`` with no hold check.
+Shift holds ``test_mode`` and the select pins of both muxes
+(``u_select_inv/A`` and ``u_mux/B2`` of ``u_cclk_occ.u_mux`` and
+``u_pclk_occ.u_mux``) at 1 and leaves ``scan_en`` free, with an input delay
+on scan_clk, so the functional paths are timed on scan_clk too. Capture
+holds ``test_mode`` at 1 and ``scan_en`` at 0. Each mode's constraints, read
+alone with the netlist in OpenSTA, thus time every register of the mode.
 
 Scan
 ====
 
-Every flop except the reset synchronizers and the clock controller flops is a
-scan flop. The synthesized DFFHQN flops are swapped for SDFH by an odb script
-in the place stage before global placement. There are eight chains, none
-crossing a domain, divided between cclk and pclk in proportion to their scan
-flops. The synthesized netlist at the default depth has 10,011 scan flops on
-cclk and 4,848 on pclk, which gives five cclk chains of about 2,000 flops and
-three pclk chains of about 1,620 flops, and a shift of about 20 us per
-pattern at 100 MHz. The scan ports stay on the west edge.
+Every flop except those of the reset synchronizers (``u_cclk_rst_sync``,
+``u_pclk_rst_sync`` and ``u_ingress3.u_core_rst_sync``) and the clock
+controller flops is a scan flop. The synthesized DFFHQN flops are swapped
+for SDFH by an odb script in the place stage before global placement. There
+are eight chains, none crossing a domain, divided between cclk and pclk in
+proportion to their scan flops. The synthesized netlist at the default
+depth has 10,011 scan flops on cclk and 4,848 on pclk, which gives five cclk
+chains of about 2,000 flops and three pclk chains of about 1,620 flops, and
+a shift of about 20 us per pattern at 100 MHz. The scan ports stay on the
+west edge.
 
 The chains are stitched twice. After global placement they are stitched by
 location, in bands of height, so that the early checks see a complete scan

@@ -44,6 +44,8 @@ CMD_REPEAT = 0x0E
 CMD_CAPTURE = 0x0F
 CMD_CAPTURE_CLEAR = 0x10
 CMD_STOPPED_RESET = 0x11
+CMD_CREDIT_EDGE = 0x12
+CMD_BUSY_RESET = 0x13
 
 SEND_PROBE = 0x10
 SEND_NO_CREDIT = 0x20
@@ -59,6 +61,9 @@ READ_CLEAR = 0x40
 READ_TALLY = 0x100
 READ_LOST = 0x200
 READ_AT_MOST = 0x400
+READ_SENT_NO_CREDIT = 0x800
+
+CREDIT_SAME_CYCLE = 0x10
 
 MODE_READY = 0
 MODE_GAP = 1
@@ -366,6 +371,38 @@ class Case:
         assert not self.loose and not any(self.phase)
         self.emit(CMD_STOPPED_RESET)
         self.apply_reset(RESET_PORT)
+
+    # the bench drives the port itself: increments of 0 on filler to spend credits, arms of victim
+    # with no credit held, which the block drops, and on each credit edge one arm of legal at
+    # threshold 0, which fires at once
+    def credit_edge(self, port, victim, legal, filler, trials, same_cycle=False):
+        assert self.block.counters[legal][:2] == [0, 0] and not self.block.counters[legal][4]
+        self.used |= {victim, legal, filler}
+        flags = CREDIT_SAME_CYCLE if same_cycle else 0
+        self.emit(CMD_CREDIT_EDGE, port | flags, trials, (filler << 32) | (legal << 16) | victim)
+        for block in (self.block, self.shadow):
+            before = len(block.firings)
+            for _ in range(trials):
+                block.apply(port, arm(legal, 0, 0xF))
+            assert len(block.firings) - before == trials
+        self.window_total += trials
+        self.window_visible += trials
+        self.firing_count += trials
+        self.expect(0xF | EXPECT_ALIKE, trials, legal)
+
+    # judged against the records that the bench sent without credit, which only it can count
+    def read_no_credit_sent(self, port):
+        assert not any(self.phase)
+        self.emit(CMD_READREG, REG_NO_CREDIT + port, READ_SENT_NO_CREDIT)
+
+    # a core reset under traffic on every port, timed by the bench against pclk. the bench sets the
+    # expectations of its own records, whose firings after the reset take sequence numbers unseen here
+    def busy_core_reset(self, phase_ps, length_ps, lead, records):
+        assert not self.loose and not any(self.phase)
+        assert 0 < phase_ps < 1280 and length_ps >= MIN_RESET_PCLK * 1280 and lead + 2 <= records <= 32
+        self.emit(CMD_BUSY_RESET, 0, length_ps, (lead << 24) | (records << 16) | phase_ps)
+        self.apply_reset(RESET_CORE)
+        self.seq_known = False
 
     def mode(self, which, value, ports=0xF):
         self.emit(CMD_MODE, which, value, ports)
@@ -1272,6 +1309,11 @@ def run_reset(name, kind, seed):
     check_after(case, rng)
     case.read(REG_CONFIG_DROPPED)
     case.drain()
+
+    # core resets under traffic on every port, from a drained block
+    if kind == RESET_CORE:
+        start(case)
+        busy_core_resets(case, rng)
     case.finish()
     return case
 
@@ -1396,6 +1438,11 @@ def run_errors(seed=19):
     case.drain()
 
     read_clear_cases(case, events[3])
+
+    # records on either side of a credit pulse. counters 389 and 105 of the directed case were used
+    # earlier in this run, and the core resets of the read and clear cases have cleared them since
+    start(case)
+    credit_edge_cases(case)
     case.finish()
     return case
 
@@ -1599,6 +1646,51 @@ def read_clear_cases(case, counter):
         case.drain()
 
 
+def credit_edge_cases(case):
+    case.used |= {389, 105}
+
+    # port 2 first, with the counters of the directed case, then every other port
+    for port in (2, 0, 1, 3):
+        if port == 2:
+            victim, legal = 389, 105
+        else:
+            victim, legal = case.fresh(2, banks=(1,))
+        filler = case.fresh(1, banks=(1,))[0]
+        load = {other: case.fresh(1, banks=(1,))[0] for other in range(PORTS) if other != port}
+        for burst in range(4):
+            for other, counter in load.items():
+                case.send_repeat(other, success(counter, 1), 120)
+            case.credit_edge(port, victim, legal, filler, 8, same_cycle=burst % 2 == 1)
+            case.drain()
+            case.read_no_credit_sent(port)
+            case.read(REG_SEQUENCE)
+            case.drain()
+    case.read_sequence_relative()
+    for port in range(PORTS):
+        case.read_no_credit_sent(port)
+    case.drain()
+
+
+def busy_core_resets(case, rng):
+    # the fall swept across the pclk period, each reset at or above the minimum length
+    resets = 40
+    for index in range(resets):
+        phase = 30 + (index * 1220) // (resets - 1)
+        length = MIN_RESET_PCLK * 1280 if index % 4 == 0 else rng.randrange(MIN_RESET_PCLK * 1280, 16000)
+        lead = rng.randrange(1, 13)
+        case.busy_core_reset(phase, length, lead, lead + rng.randrange(2, 10))
+        case.drain()
+        if index % 8 == 7:
+            for port in range(PORTS):
+                case.read_no_credit_sent(port)
+            case.drain()
+
+    case.capture_sequence()
+    check_after(case, rng)
+    case.read(REG_CONFIG_DROPPED)
+    case.drain()
+
+
 def build_all():
     return [
         run_workload(),
@@ -1620,7 +1712,8 @@ NAMES = {CMD_END: "end", CMD_SEND: "send", CMD_DRAIN: "drain", CMD_EXPECT: "expe
          CMD_SEQCHECK: "sequence check", CMD_MODE: "mode", CMD_WAIT: "wait", CMD_RESET: "reset",
          CMD_POKE: "poke", CMD_MEASURE: "measure", CMD_PCLK: "pclk", CMD_ORDER: "order",
          CMD_VALID: "valid check", CMD_REPEAT: "repeat", CMD_CAPTURE: "capture",
-         CMD_CAPTURE_CLEAR: "capture clear", CMD_STOPPED_RESET: "stopped reset"}
+         CMD_CAPTURE_CLEAR: "capture clear", CMD_STOPPED_RESET: "stopped reset",
+         CMD_CREDIT_EDGE: "credit edge", CMD_BUSY_RESET: "busy reset"}
 OPCODES = {OP_IDLE: "idle", OP_SUCCESS: "success", OP_FAILURE: "failure", OP_ARM: "arm", OP_CONFIG: "config"}
 
 

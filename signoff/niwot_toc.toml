@@ -88,6 +88,12 @@ reason = "the synchronized core reset, asserted with cclk_rst_n, clears each por
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "tester pin, free in shift only, synchronized into each clock controller's PLL domain"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["test_cap_req"]
 reason = "tester pin, asynchronous to both PLL clocks, synchronized in each clock controller"
 

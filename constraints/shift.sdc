@@ -19,6 +19,6 @@ set_output_delay -max 2500 {*}$scan_outside $port_outputs
 set_output_delay -min 0 {*}$scan_outside $port_outputs
 
 # scan_en also reaches each controller's synchronizer on its PLL clock, which takes it like an
-# asynchronous input
-set_max_delay 941 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {cclk pclk}]
+# asynchronous input within 941 ps. The bound counts from scan_clk, so it holds the input delay too.
+set_max_delay 3441 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {cclk pclk}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {cclk pclk}]

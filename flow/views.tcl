@@ -30,7 +30,122 @@ if {$step eq "readback"} {
     puts "SDC READBACK FAIL $mode: [expr {$status ? $message : $line}]"
     exit 1
   }
-  puts "SDC READBACK PASS $mode"
+
+  # clock edges that a register pin samples on and that reach it
+  # OpenSTA gives a register its clock (get_property clocks, check_setup -no_clock) even where
+  # only the falling edge reaches it, as behind a clock gate whose enable is held at 1. The
+  # clock arrivals at the pin are read instead.
+  proc clock_edges {pin} {
+    set sampled {}
+    set clocked {}
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup recovery}} {
+          foreach arc [$edge timing_arcs] {
+            lappend sampled [$arc from_edge_name]
+          }
+        }
+      }
+      $edges finish
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+          if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
+            lappend clocked $transition
+          }
+        }
+        $paths finish
+      }
+    }
+    return [list [lsort -unique $sampled] [lsort -unique $clocked]]
+  }
+
+  set failures {}
+  set status [catch {
+    # registers without a clock
+    # The path iterators read arrivals without updating the timing, so it is updated first.
+    report_worst_slack -max
+    set registers [llength [all_registers -cells]]
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+      lassign [clock_edges $pin] sampled clocked
+      set missing [lmap edge $sampled {expr {$edge in $clocked ? [continue] : $edge}}]
+      if {![llength $sampled] || [llength $missing]} {
+        lappend unclocked [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    set unclocked [lsort -unique -dictionary $unclocked]
+    if {!$registers} {
+      lappend failures "no registers in niwot_toc.v"
+    }
+    if {[llength $unclocked]} {
+      lappend failures "[llength $unclocked] registers without a clock, first [lindex $unclocked 0]"
+    }
+
+    # register inputs timed or held constant
+    # A pin held at 0 or 1, by a tie cell or by the mode's case values, has nothing to time and
+    # passes. Shift must time the scan pins (SI, SE) and the other modes every pin but those,
+    # because SE is held at 0 there and the cell then turns off its SI checks.
+    set timed 0
+    set constant {}
+    set untimed {}
+    foreach pin [all_registers -data_pins] {
+      set scan [expr {[get_property $pin lib_pin_name] in {SI SE}}]
+      if {$mode eq "shift" ? !$scan : $scan} continue
+      set slack [get_property $pin slack_max]
+      set value [sta::pin_sim_logic_value $pin]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        incr timed
+      } elseif {$value in {0 1}} {
+        lappend constant "[get_full_name $pin] $value"
+      } else {
+        lappend untimed [get_full_name $pin]
+      }
+    }
+    set untimed [lsort -dictionary $untimed]
+    if {!$timed} {
+      lappend failures "no register input is timed"
+    }
+    if {[llength $untimed]} {
+      lappend failures "[llength $untimed] register inputs not timed, first [lindex $untimed 0]"
+    }
+    foreach pin [lsort -dictionary $constant] {
+      puts "held constant: $pin"
+    }
+
+    # endpoints as check_setup finds them
+    sta::redirect_string_begin
+    set setup_failed [catch {check_setup -verbose -no_clock -unconstrained_endpoints} message]
+    set report [sta::redirect_string_end]
+    if {$setup_failed} {
+      error $message
+    }
+    set found {}
+    foreach line [split $report \n] {
+      if {[regexp {^Warning: There (?:is|are) (\d+) (.+?)\.$} $line -> count what]} {
+        dict set found $what [list $count]
+      } elseif {[dict size $found] && [regexp {^\s+(\S+)$} $line -> item]} {
+        dict lappend found $what $item
+      } elseif {[string trim $line] ne ""} {
+        lappend failures "check_setup gave a line not understood: $line"
+      }
+    }
+    dict for {what items} $found {
+      lappend failures "check_setup: [lindex $items 0] $what, first [lindex [lsort -dictionary [lrange $items 1 end]] 0]"
+    }
+  } error]
+  if {$status} {
+    lappend failures "the register check did not run: $error"
+  }
+  foreach reason $failures {
+    puts "SDC READBACK FAIL $mode: $reason"
+  }
+  if {[llength $failures]} {
+    exit 1
+  }
+  puts "SDC READBACK PASS $mode: $registers registers clocked, $timed inputs timed, [llength $constant] held constant"
   exit
 }
 
@@ -62,11 +177,9 @@ if {$step eq "liberty"} {
   proc set_driving_cell {args} {}
   read_sdc constraints/$mode.sdc
 
-  # The controller gate's enable is held at 1 in func, which OpenSTA passes no clock edge
-  # through, so test_mode is left free and scan_en alone holds the muxes on the PLL clocks.
-  # Its own arcs are cut, since test_mode is static in func.
+  # test_mode is static in func, so its paths are cut here. The bound in the constraints
+  # would otherwise give the model setup arcs from it to cclk and pclk.
   if {$mode eq "func"} {
-    unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
   }
   set_propagated_clock [all_clocks]
@@ -256,13 +369,17 @@ foreach mode $modes {
   if {[regexp -line {^\s*source\s|/opt/} $text line]} {
     lappend failed "[file tail $name] still refers to an installed script: $line"
   }
-  if {[session $out/reports/views_readback_$mode.log {sta -no_init -exit} VIEWS_STEP=readback VIEWS_FOLDER=$views VIEWS_MODE=$mode]} {
-    set file [open $out/reports/views_readback_$mode.log]
-    set log [read $file]
-    close $file
-    if {![regexp -line "^SDC READBACK PASS $mode\$" $log]} {
-      lappend failed "[file tail $name] did not read back cleanly, see $out/reports/views_readback_$mode.log"
-    }
+  set log_name $out/reports/views_readback_$mode.log
+  session $log_name {sta -no_init -exit} VIEWS_STEP=readback VIEWS_FOLDER=$views VIEWS_MODE=$mode
+  set file [open $log_name]
+  set log [read $file]
+  close $file
+  set reasons [regexp -all -line -inline "^SDC READBACK FAIL $mode: (.*)\$" $log]
+  foreach {line reason} $reasons {
+    lappend failed "[file tail $name]: $reason"
+  }
+  if {![llength $reasons] && ![regexp -line "^SDC READBACK PASS $mode: " $log]} {
+    lappend failed "[file tail $name] did not read back cleanly, see $log_name"
   }
 }
 

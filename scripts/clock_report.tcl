@@ -36,16 +36,6 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_design $out/$stage.odb constraints/$mode.sdc
 
-# A clock gate whose enable or test enable is held at 1 passes no clock edge in OpenSTA. In func
-# that is the controller's gate, so func is measured with scan_en alone holding the muxes on the
-# PLL clocks. In shift it is every storage gate, so shift is measured with test_mode alone, and
-# only scan_clk's own arrivals are read.
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports test_mode]
-}
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 
 # parasitics
@@ -140,6 +130,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# In shift only scan_clk passes the controllers' muxes.
 set domains [expr {$mode eq "shift" ? {scan_clk} : {cclk pclk}}]
 foreach clock $domains {
   set registers {}

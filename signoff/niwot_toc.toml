@@ -88,18 +88,12 @@ reason = "the synchronized core reset, asserted with cclk_rst_n, clears each por
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "tester pin, free in shift only, synchronized into each clock controller's PLL domain"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["test_cap_req"]
 reason = "tester pin, asynchronous to both PLL clocks, synchronized in each clock controller"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress*.u_fifo.w_gray[*]_reg", "u_ingress*.u_fifo.r_gray[*]_reg", "u_ingress*.u_fifo.w_hold_reg", "u_ingress*.u_fifo.r_hold_reg", "u_fire_queue*.u_fifo.w_gray[*]_reg", "u_fire_queue*.u_fifo.r_gray[*]_reg", "u_fire_queue*.u_fifo.w_hold_reg", "u_fire_queue*.u_fifo.r_hold_reg", "u_fire_queue*.u_fifo.w_lap_reg", "u_ingress*.no_credit_gray[*]_reg", "u_ingress*.no_credit_count[*]_reg"]
+from = ["u_ingress*.u_fifo.w_gray[*]_reg", "u_ingress*.u_fifo.r_gray[*]_reg", "u_ingress*.u_fifo.w_hold_reg", "u_ingress*.u_fifo.r_hold_reg", "u_fire_queue*.u_fifo.w_gray[*]_reg", "u_fire_queue*.u_fifo.r_gray[*]_reg", "u_fire_queue*.u_fifo.w_hold_reg", "u_fire_queue*.u_fifo.r_hold_reg", "u_fire_queue*.u_fifo.w_lap_reg", "u_fire_queue*.u_fifo.r_lap_reg", "u_ingress*.no_credit_gray[*]_reg", "u_ingress*.no_credit_count[*]_reg"]
 reason = "FIFO Gray pointers, flush hold flags and the no-credit Gray counts, each through a two-flop toc_sync; synthesis merges the top bit of a binary count with its equal Gray bit"
 
 [[crossing]]

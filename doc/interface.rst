@@ -576,6 +576,12 @@ No port accepts or sends a transfer while the logic behind it is in reset.
   ``cclk_rst_n`` falls. A firing transferred before then has been delivered.
 * A record offered while ``pN_rx_ready`` is low is not taken, spends no
   credit and is not counted.
+* The first pclk edge after a reset pin falls is the first edge that comes
+  at least the reset's delay to the port registers after the fall. That
+  delay runs through the clear pins of the reset synchronizers and is up to
+  0.94 ns at SS after ``cclk_rst_n`` and 0.51 ns after ``pclk_rst_n`` in the
+  layout of release 1.3, so an edge within it can still show the old values
+  and the edge after it never does.
 * In the first cycles after either reset ends, ``pN_rx_ready`` is still low,
   and an offered record is not taken. The first transfer takes place in the
   first cycle with ``pN_rx_ready`` high in which the sender holds a credit.

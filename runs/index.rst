@@ -264,3 +264,25 @@ the reason.
      - 0 from the router; 0 judged deck markers
      - 9,513 (52,310 cells)
      - 16_release_1.2_run.rst
+   * - release 1.3 development run: new layout of the mended RTL
+     - 88bcfd9 (stages), b86f456 (sign-off)
+     - every stage from an empty build folder, ``signoff run`` in full
+       (FAIL: crossings, two configuration entries)
+     - +28.8 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, every mode)
+     - 0
+     - 0 from the router and the ECO route; 0 judged deck markers
+     - 9,531 (52,421 cells)
+     - 17_release_1.3_run.rst
+   * - release 1.3 run of record
+     - b86f456 (stages), 854640e (sign-off)
+     - every stage from an empty build folder, ``signoff run`` in full
+       (SIGNOFF PASS)
+     - +28.8 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, every mode)
+     - 0
+     - 0 from the router and the ECO route; 0 judged deck markers
+     - 9,531 (52,421 cells)
+     - 17_release_1.3_run.rst

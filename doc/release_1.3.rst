@@ -6,7 +6,9 @@ Release 1.3 mends two faults at the ports and one in the hand-off
 constraints, and lays the block out again. The RTL is that of release 1.2
 (register read and clear, now in rtl/ and model/ rather than patches) with
 the credit check and the core reset of each ingress mended. The flow,
-outline, floorplan and limits are those of release 1.1. Release 1.2 stays
+outline, floorplan and limits are those of release 1.1. Release 1.3 is commit 37b9ed0, whose
+layout the flow of commit 854640e builds; the commits after it change only
+documents. Release 1.2 stays
 commit 0fbfe25, release 1.1 commit a63449f and release 1.0 commit 43cc874;
 each is rebuilt by checking out its commit and running ``make signoff``.
 

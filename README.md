@@ -21,12 +21,12 @@ M9 supply pins and reduced to 600 pixels with ImageMagick.
 
 | Release | Commit | Layout built by | Verdict |
 |---|---|---|---|
-| 1.3 | the commit that adds doc/release_1.3.rst | `make signoff` from an empty build folder, started at b86f456 and signed off at 854640e (runs/17_release_1.3_run.rst) | SIGNOFF PASS |
+| 1.3 | 37b9ed0 | `make signoff` from an empty build folder, started at b86f456 and signed off at 854640e (runs/17_release_1.3_run.rst) | SIGNOFF PASS |
 | 1.2 | 0fbfe25 | `make signoff` of 970ef8f, an ECO on the 1.1 layout (runs/16_release_1.2_run.rst) | SIGNOFF PASS |
 | 1.1 | a63449f | `make signoff` of ce8a57d from an empty build folder (runs/14_release_1.1_run.rst) | SIGNOFF PASS |
 | 1.0 | 43cc874 | `make signoff` of 3e4a1ec (runs/12_closure_run.rst) | SIGNOFF PASS |
 
-Release 1.3 is the current release, with its notes in doc/release_1.3.rst.
+Release 1.3 is the current release, commit 37b9ed0, with its notes in doc/release_1.3.rst.
 It lays the block out again with three faults of release 1.2 mended. A
 transfer is judged only against credits whose pulse on `pN_rx_credit` has
 reached the pins by its cycle (1.2 took a transfer made in the cycle before
